@@ -17,8 +17,11 @@ set macro_cell   sg13g2_buf_8
 set repeater_gap [expr {400 * $dbu}]
 set leaf_size    8
 set leaf_span    [expr {120 * $dbu}]
-set gated_size   5
-set gated_span   [expr {150 * $dbu}]
+# A clock gate (sg13g2_slgcp_1, the kit's only size) drives three
+# registers at most: with five, 990 clock pins were at 160 to 176 ps
+# at the typical corner in run r10, over the 150 ps limit.
+set gated_size   3
+set gated_span   [expr {80 * $dbu}]
 set macro_halo   [expr {45 * $dbu}]
 
 # ----------------------------------------------------------------------

@@ -92,6 +92,28 @@ foreach port {clk_beam clk_local} {
   lappend pad_nets [$net getName]
 }
 
+# The falling-edge enable registers of the glitch-free mux are clocked
+# through an inverter behind each pad buffer. Synthesis gave them the
+# smallest inverter, whose output slew was 221 ps at the typical corner in
+# run r10 (limit 150 ps).
+foreach net_name $pad_nets {
+  set nets [list [$block findNet $net_name]]
+  foreach iterm [[lindex $nets 0] getITerms] {
+    if {[$iterm isInputSignal] && [string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} {
+      lappend nets [[[$iterm getInst] findITerm X] getNet]
+    }
+  }
+  foreach net $nets {
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isInputSignal] && [string match sg13g2_inv_* [[$inst getMaster] getName]]} {
+        $inst swapMaster [[ord::get_db] findMaster sg13g2_inv_4]
+        puts "Clock-path inverter [$inst getName] set to sg13g2_inv_4"
+      }
+    }
+  }
+}
+
 set root_net [[$core_root findITerm X] getNet]
 insert_buffer -net [$root_net getName] -buffer_cell sg13g2_buf_8 \
   -location [list [ord::dbu_to_microns $root_x] [ord::dbu_to_microns $root_y]] \

@@ -144,6 +144,37 @@ def metal_tile(name, number, horizontal, size, space):
                      [(number, (half, half, half + width, half + height))])
 
 
+# The tiles stand on a fixed pitch and miss most gaps between routed
+# wires, which left Metal2 and Metal3 at 21 to 23% in the 800 um windows
+# over the logic (M2Fil.h, M3Fil.h: at least 25%). The last pass fills what
+# is left as polygons: every place at least 0.43 um from metal and from the
+# fill so far, cut into cells of at most 5 um (MFil.a2) that stand 0.43 um
+# apart (MFil.b), less every part of 1 um width or less (MFil.a1).
+gap_fill_space = 0.43
+gap_fill_cell  = 5.0
+gap_fill_min   = 1.0
+
+
+def gap_fill(number, blocked):
+    placed = pya.Region(top.begin_shapes_rec(layer(number, filler_datatype)))
+    free = frame - blocked - placed.sized(um(gap_fill_space))
+    pitch = gap_fill_cell + gap_fill_space
+    box = frame.bbox()
+    cells = pya.Region()
+    x = box.left
+    while x < box.right:
+        y = box.bottom
+        while y < box.top:
+            cells.insert(pya.Box(x, y, x + um(gap_fill_cell), y + um(gap_fill_cell)))
+            y += um(pitch)
+        x += um(pitch)
+    half = um(gap_fill_min / 2)
+    shapes = (free & cells).sized(-half).sized(half) & free
+    shapes = shapes.sized(-half).sized(half)
+    top.shapes(layer(number, filler_datatype)).insert(shapes)
+    return shapes.count()
+
+
 # ----------------------------------------------------------------------
 # Front-end fill
 # ----------------------------------------------------------------------
@@ -187,7 +218,8 @@ for name, number, horizontal, spacing, tile_spacing in metal_layers:
     remaining = fill(remaining, small, small_box)
     remaining = fill(remaining, line, line_box)
     fill(remaining, gap, gap_box)
-    print(f"{name} fill done in {time.time() - started:.0f} s")
+    added = gap_fill(number, blocked)
+    print(f"{name} fill done in {time.time() - started:.0f} s, {added} gap shapes")
 
 for name, number, horizontal, spacing in top_layers:
     started = time.time()

@@ -4,7 +4,7 @@
 
 set_thread_count 4
 source $::env(FLOW_DIR)/liberty.tcl
-read_db $::env(BUILD)/5_2_route.odb
+read_db $::env(BUILD)/5_3_eco.odb
 
 set build $::env(BUILD)
 

@@ -132,7 +132,9 @@ set y0   [$core yMin]
 set x1   [$core xMax]
 set y1   [$core yMax]
 
-set pad_strap_width 40.0
+# 28 um keeps the straps under the kit's 30 um width for unslotted top
+# metal (Slt.c.TM1, Slt.c.TM2), which the 40 um straps of run r10 broke.
+set pad_strap_width 28.0
 set narrowest_strap 20.0
 set jog_length      20.0
 set tm2_clearance   5.0
@@ -179,6 +181,25 @@ proc pad_via {wire rect} {
     $params setNumCutRows $rows
     set via [odb::dbVia_create $block $name]
     $via setViaParams $params
+  }
+  # Where the grid generator already joined the two layers under the strap,
+  # a second array would overlap its cuts (TV2.a and TV2.b in run r10).
+  foreach net_name {VDD VSS} {
+    foreach other [[$block findNet $net_name] getSWires] {
+      foreach sbox [$other getWires] {
+        if {![$sbox isVia] || [$sbox xMax] <= $xl || [$sbox xMin] >= $xh ||
+            [$sbox yMax] <= $yl || [$sbox yMin] >= $yh} {
+          continue
+        }
+        set shape_via [$sbox getTechVia]
+        if {$shape_via eq "NULL"} {
+          set shape_via [$sbox getBlockVia]
+        }
+        if {[[$shape_via getTopLayer] getName] eq "TopMetal2"} {
+          return
+        }
+      }
+    }
   }
   odb::dbSBox_create $wire $via [expr {($xl + $xh) / 2}] [expr {($yl + $yh) / 2}] STRIPE
 }

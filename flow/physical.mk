@@ -17,7 +17,7 @@ run_stage = mkdir -p $(LOGS) && $(OPENROAD) -no_init -no_splash -threads 4 \
 	-exit -log $(LOGS)/$(1).log $(FLOW_DIR)/$(2)
 
 .PHONY: floorplan place check_tm2 check_floorplan check_cases placement_image
-.PHONY: route finish gds handoff
+.PHONY: route eco finish gds handoff
 
 # ----------------------------------------------------------------------
 # Floorplan and power grid
@@ -72,13 +72,19 @@ route: $(BUILD)/5_2_route.odb
 $(BUILD)/5_1_grt.odb $(BUILD)/5_2_route.odb &: $(CTS_DB) flow/route.tcl $(wildcard sdc/*)
 	$(call run_stage,5_route,route.tcl)
 
+# The last setup and electrical repair, on the extracted routed database
+eco: $(BUILD)/5_3_eco.odb
+
+$(BUILD)/5_3_eco.odb: $(BUILD)/5_2_route.odb flow/eco.tcl sdc/beam.sdc sdc/functional.tcl sdc/environment.tcl
+	$(call run_stage,5_3_eco,eco.tcl)
+
 # ----------------------------------------------------------------------
 # Final database and layout picture
 # ----------------------------------------------------------------------
 
 finish: $(BUILD)/6_final.odb
 
-$(BUILD)/6_final.odb $(BUILD)/6_final.def $(BUILD)/6_final.v &: $(BUILD)/5_2_route.odb flow/finish.tcl
+$(BUILD)/6_final.odb $(BUILD)/6_final.def $(BUILD)/6_final.v &: $(BUILD)/5_3_eco.odb flow/finish.tcl
 	mkdir -p doc/images
 	export QT_QPA_PLATFORM=offscreen IMAGE_DIR=$(CURDIR)/doc/images && \
 	$(call run_stage,6_finish,finish.tcl)

@@ -547,43 +547,111 @@ puts "Registers kept out: [llength $excluded]"
 # Scan enable and electrical repair
 # ----------------------------------------------------------------------
 
-# Shift mode leaves scan_en free, so its net is buffered with the rest.
+# Shift mode leaves scan_en free. Its net is built here as a balanced tree,
+# because the resizer strung the 12,800 loads on one chain of buffers that
+# took 20 ns at the slow corner and failed shift setup.
 global_connect
 read_sdc $::env(SDC_DIR)/shift.sdc
 source $platform_dir/setRC.tcl
 set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_IOPad*}
 
-# The resizer strings the scan enable through some twenty nanoseconds of
-# buffers, which the rising-edge registers can afford in a 40 ns shift
-# cycle. Falling-edge registers capture half a cycle earlier, so their
-# enables get a branch of their own from the pad.
+# Loads of the pad output, looking through any buffers already on the net,
+# which are removed.
 set enable_pad  [port_pad $block scan_en]
 set enable_net  [[$enable_pad findITerm p2c] getNet]
-set fall_enable [odb::dbNet_create $block scan_enable_fall]
-set fall_pins   {}
-dict for {inst edge} $register_edge {
-  if {$edge eq "fall"} {
-    lappend fall_pins [$inst findITerm SCE]
+set enable_loads {}
+set old_buffers  {}
+set nets [list $enable_net]
+while {[llength $nets] > 0} {
+  set net  [lindex $nets 0]
+  set nets [lrange $nets 1 end]
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+      lappend old_buffers $inst
+      lappend nets [[$inst findITerm X] getNet]
+    } else {
+      lassign [centre $inst] x y
+      lappend enable_loads [list $iterm $x $y]
+    }
   }
 }
-set x_sum 0
-set y_sum 0
-foreach iterm $fall_pins {
-  lassign [centre [$iterm getInst]] x y
-  set x_sum [expr {$x_sum + $x}]
-  set y_sum [expr {$y_sum + $y}]
-  $iterm disconnect
-  $iterm connect $fall_enable
+foreach item $enable_loads {
+  [lindex $item 0] disconnect
 }
-set fall_buffer [odb::dbInst_create $block [$db findMaster sg13g2_buf_4] scan_enable_fall_buffer]
-[$fall_buffer findITerm A] connect $enable_net
-[$fall_buffer findITerm X] connect $fall_enable
-$fall_buffer setLocation [expr {$x_sum / [llength $fall_pins]}] [expr {$y_sum / [llength $fall_pins]}]
-$fall_buffer setPlacementStatus PLACED
-puts "Falling-edge scan enables: [llength $fall_pins] on scan_enable_fall_buffer"
+foreach inst $old_buffers {
+  set net [[$inst findITerm X] getNet]
+  odb::dbInst_destroy $inst
+  if {$net ne "NULL" && $net ne $enable_net} {
+    odb::dbNet_destroy $net
+  }
+}
 
+# Splits items {iterm x y} into compact groups of at most size items and
+# at most span in width plus height, cutting the longer side.
+proc enable_groups {items size span} {
+  set xs [lmap item $items {lindex $item 1}]
+  set ys [lmap item $items {lindex $item 2}]
+  set width  [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set count  [llength $items]
+  if {$count <= $size && $width + $height <= $span} {
+    return [list $items]
+  }
+  set parts  [expr {max(2, ($count + $size - 1) / $size)}]
+  set sorted [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $items]
+  set cut    [expr {min(max(1, round(double($count) * ($parts / 2) / $parts)), $count - 1)}]
+  return [concat [enable_groups [lrange $sorted 0 $cut-1] $size $span] \
+            [enable_groups [lrange $sorted $cut end] $size $span]]
+}
+
+# Eight loads a buffer (the kit's fanout limit), the lowest level within
+# 150 um, the levels above at any distance. The buffers stand at the
+# centres of their loads and are legalized below.
+set tree_fanout 8
+set level       0
+set items       $enable_loads
+set tree_count  0
+while {[llength $items] > $tree_fanout} {
+  set span   [expr {$level == 0 ? 150 * $dbu : 1 << 30}]
+  set master [$db findMaster [expr {$level == 0 ? "sg13g2_buf_4" : "sg13g2_buf_8"}]]
+  set next   {}
+  foreach group [enable_groups $items $tree_fanout $span] {
+    set sum_x 0
+    set sum_y 0
+    foreach item $group {
+      incr sum_x [lindex $item 1]
+      incr sum_y [lindex $item 2]
+    }
+    set x [expr {$sum_x / [llength $group]}]
+    set y [expr {$sum_y / [llength $group]}]
+    set name   scan_enable_tree_${level}_$tree_count
+    set buffer [odb::dbInst_create $block $master $name]
+    set net    [odb::dbNet_create $block ${name}_net]
+    [$buffer findITerm X] connect $net
+    foreach item $group {
+      [lindex $item 0] connect $net
+    }
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    lappend next [list [$buffer findITerm A] $x $y]
+    incr tree_count
+  }
+  set items $next
+  incr level
+}
+foreach item $items {
+  [lindex $item 0] connect $enable_net
+}
+puts "Scan enable tree: [llength $enable_loads] loads, $tree_count buffers in $level levels, [llength $old_buffers] old buffers removed"
+detailed_placement
+
+set_max_transition 0.75 [current_design]
 estimate_parasitics -placement
-repair_design
+repair_design -slew_margin 20 -cap_margin 20
 
 detailed_placement
 check_placement -verbose

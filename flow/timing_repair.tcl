@@ -45,8 +45,11 @@ set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_
 # Timing repair
 # ----------------------------------------------------------------------
 
+# The flow's own slew limit (see place.tcl) and a capacitance margin for
+# routed wire, which in run r10 put four register outputs over 300 fF.
+set_max_transition 0.75 [current_design]
 estimate_parasitics -placement
-repair_design
+repair_design -slew_margin 20 -cap_margin 20
 
 # ----------------------------------------------------------------------
 # Tester inputs
@@ -97,8 +100,10 @@ foreach port $tester_ports {
 # Setup is repaired at the slow corner. Hold is repaired at both with a
 # margin, because the SRAM inputs need about a nanosecond of hold and
 # routing moves their arrivals.
+# The margin covers the loss from placement to routed parasitics, which
+# was 0.28 ns in run r10.
 if {$corner eq "slow"} {
-  repair_timing -setup -repair_tns 100
+  repair_timing -setup -setup_margin 0.3 -repair_tns 100
 }
 repair_timing -hold -hold_margin 0.1 -max_buffer_percent 20
 
