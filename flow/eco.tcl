@@ -7,7 +7,7 @@
 # repair adds, resizes or moves lose their wires, and only those nets are
 # routed again.
 
-set_thread_count 8
+set_thread_count [expr {[info exists ::env(ECO_THREADS)] ? $::env(ECO_THREADS) : 8}]
 
 set lib_dir     $::env(PLATFORM_DIR)/lib
 set sram_dir    $::env(SRAM_DIR)/lib
@@ -49,19 +49,71 @@ if {![file exists $rules]} {
 }
 
 define_process_corner -ext_model_index 0 X
-proc extract {spef} {
+# The platform's estimate file sets 2 ohm vias; extraction takes the cut
+# resistances of the technology LEF (20 ohm for Via1 to Via4), as sign-off
+# does. With the estimate's vias, run r10 read -0.011 ns where sign-off
+# read -0.494 ns.
+set cut_resistance [dict create]
+set lef_file [open $::env(PLATFORM_DIR)/lef/sg13g2_tech.lef]
+set layer ""
+set is_cut 0
+while {[gets $lef_file line] >= 0} {
+  if {[regexp {^\s*LAYER\s+(\S+)\s*$} $line -> layer]} {
+    set is_cut 0
+  } elseif {[regexp {^\s*TYPE\s+CUT\s*;} $line]} {
+    set is_cut 1
+  } elseif {$is_cut && [regexp {^\s*RESISTANCE\s+([0-9.]+)\s*;} $line -> ohms]} {
+    dict set cut_resistance $layer $ohms
+  } elseif {[regexp {^\s*END\s+(\S+)} $line -> name] && $name eq $layer} {
+    set is_cut 0
+  }
+}
+close $lef_file
+if {[dict size $cut_resistance] < 6} {
+  utl::error FLW 32 "Cut resistances not found in the technology LEF: $cut_resistance"
+}
+dict for {layer ohms} $cut_resistance {
+  [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+}
+puts "Cut resistances from the technology LEF: $cut_resistance"
+
+# The slow corner is timed with maximum RC: the extracted capacitance
+# scaled by 1.12 (0.88 for minimum RC at the fast corner), as sign-off
+# times it. Without the scale, run r10 read -0.011 ns where sign-off read
+# -0.494 ns. The scale goes into the SPEF's capacitance unit.
+proc write_scaled_spef {raw spef scale} {
+  set input  [open $raw]
+  set output [open $spef w]
+  set found 0
+  while {!$found && [gets $input line] >= 0} {
+    if {[regexp {^\*C_UNIT\s+([0-9.eE+-]+)\s+(\S+)} $line -> value unit]} {
+      set line "*C_UNIT [expr {$value * $scale}] $unit"
+      set found 1
+    }
+    puts $output $line
+  }
+  if {!$found} {
+    utl::error FLW 33 "No capacitance unit in $raw."
+  }
+  fcopy $input $output
+  close $input
+  close $output
+}
+
+proc extract {name} {
   extract_parasitics -ext_model_file $::rules
-  write_spef $spef
-  read_spef $spef
+  write_spef $::build/eco/$name.raw
+  write_scaled_spef $::build/eco/$name.raw $::build/eco/$name.spef 1.12
+  read_spef $::build/eco/$name.spef
 }
 
 proc report_scene {label} {
-  puts [format "%-12s setup_wns %7.3f  setup_tns %9.3f  slew_violations %d  cap_violations %d" $label \
-    [worst_slack -max] [total_negative_slack -max] [sta::max_slew_violation_count] \
-    [sta::max_capacitance_violation_count]]
+  puts [format "%-12s setup_wns %7.3f  setup_tns %9.3f  hold_wns %7.3f" $label \
+    [worst_slack -max] [total_negative_slack -max] [worst_slack -min]]
+  report_check_types -max_slew -max_capacitance -violators
 }
 
-extract $build/eco/before.spef
+extract before
 report_scene routed
 
 # ----------------------------------------------------------------------
@@ -74,6 +126,8 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
 }
 
+# The flow's slew limit of 0.75 ns (see place.tcl) holds here too.
+set_max_transition 0.75 [current_design]
 global_route -start_incremental
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_buffer_removal
@@ -152,10 +206,10 @@ if {[file exists $drc_report]} {
 }
 puts "Routed DRC violations after the ECO: $violations"
 
-# The kit's extraction rules hold one process corner, so the same
-# parasitics serve the slow and the fast timing of the clock checks.
-extract $build/eco/slow.spef
-file copy -force $build/eco/slow.spef $build/eco/fast.spef
+# The kit's extraction rules hold one process corner: the clock checks read
+# it with maximum RC at the slow corner and minimum RC at the fast one.
+extract slow
+write_scaled_spef $build/eco/slow.raw $build/eco/fast.spef 0.88
 report_scene eco
 report_design_area
 
