@@ -40,4 +40,5 @@ final_checks: $(BUILD)/6_final.odb $(BUILD)/5_3_eco.odb
 	$(PYTHON_ODB) scripts/check_tm2_spacing.py $(BUILD)/6_final.odb
 	$(MAKE) check_clocks CLOCK_DB=$(BUILD)/6_final.odb CLOCK_SPEF_DIR=$(abspath $(BUILD))/eco
 	$(MAKE) check_scan_shift SCAN_DB=$(BUILD)/6_final.odb
+	$(MAKE) check_sram_hold
 	$(MAKE) check_reset_x

@@ -183,8 +183,55 @@ global_route -end_incremental -congestion_report_file $reports/5_3_congestion.rp
 # Detailed route of the touched nets
 # ----------------------------------------------------------------------
 
+# The router refuses some wires of the first route on reading them back
+# (DRT-1010, a non-orthogonal wire): in run r11 ten nets, nine at SRAM pins
+# and one at a pad. Every net on an SRAM or pad pin therefore loses its
+# wires and is routed again with the touched nets. Should the router still
+# refuse a net, the nets that the session log names lose their wires and
+# it runs again, five times at most.
+set macro_nets 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock] && ![[$inst getMaster] isPad]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr macro_nets
+    }
+  }
+}
+puts "ECO: $macro_nets nets on SRAM and pad pins to route again"
+
 set drc_report $reports/5_3_eco_drc.rpt
-detailed_route -output_drc $drc_report -verbose 1
+set refused  {}
+set attempts 0
+while {[catch {detailed_route -output_drc $drc_report -verbose 1} message]} {
+  incr attempts
+  set named {}
+  if {[info exists ::env(ECO_LOG)] && [file exists $::env(ECO_LOG)]} {
+    set log_file [open $::env(ECO_LOG)]
+    foreach {all net_name} [regexp -all -inline {DRT-1010\][^\n]* on net (\S+)} [read $log_file]] {
+      if {$net_name ni $refused && $net_name ni $named} {
+        lappend named $net_name
+      }
+    }
+    close $log_file
+  }
+  if {![string match *DRT-1010* $message] || [llength $named] == 0 || $attempts > 5} {
+    error $message
+  }
+  foreach net_name $named {
+    set net [$block findNet $net_name]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    lappend refused $net_name
+  }
+  puts "ECO: DRT-1010 on [llength $named] nets, their wires removed: $named"
+}
+puts "ECO: [llength $refused] nets routed again after DRT-1010"
 
 set round 0
 while {[check_antennas] > 0 && $round < 2} {

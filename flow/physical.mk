@@ -76,7 +76,7 @@ $(BUILD)/5_1_grt.odb $(BUILD)/5_2_route.odb &: $(CTS_DB) flow/route.tcl $(wildca
 eco: $(BUILD)/5_3_eco.odb
 
 $(BUILD)/5_3_eco.odb: $(BUILD)/5_2_route.odb flow/eco.tcl sdc/beam.sdc sdc/functional.tcl sdc/environment.tcl
-	$(call run_stage,5_3_eco,eco.tcl)
+	export ECO_LOG=$(abspath $(LOGS))/5_3_eco.log && $(call run_stage,5_3_eco,eco.tcl)
 
 # ----------------------------------------------------------------------
 # Final database and layout picture
@@ -265,3 +265,25 @@ check_reset_x_cases:
 		> $(CASES)/reset_x_tx_valid.log 2>&1; then exit 1; fi
 	grep '^FAIL  tx_valid ' $(CASES)/reset_x_tx_valid.log
 	test $$(grep -c '^PASS  ' $(CASES)/reset_x_tx_valid.log) -eq 7
+
+# ----------------------------------------------------------------------
+# SRAM input hold on the routed layout
+# ----------------------------------------------------------------------
+
+# A report for the design review: worst hold slack at each SRAM's inputs
+# in every mode at the fast corner, with the ECO stage's parasitics.
+SRAM_DB   ?= $(BUILD)/6_final.odb
+SRAM_SPEF ?= $(BUILD)/eco/fast.spef
+
+.PHONY: check_sram_hold check_sram_hold_cases
+
+check_sram_hold: $(SRAM_DB)
+	SRAM_DB=$(SRAM_DB) SRAM_SPEF=$(SRAM_SPEF) $(CLOCK_CHECK) scripts/sram_hold_report.tcl
+
+check_sram_hold_cases: $(SRAM_DB)
+	mkdir -p $(CASES)
+	CASE_OUT=$(CASES)/sram_hold_tight_sdc $(PYTHON) tests/cases/sram_hold_tight_sdc.py \
+		> $(CASES)/sram_hold_tight_sdc.build.log
+	if SDC_DIR=$(abspath $(CASES))/sram_hold_tight_sdc SRAM_DB=$(SRAM_DB) SRAM_SPEF=$(SRAM_SPEF) \
+		$(CLOCK_CHECK) scripts/sram_hold_report.tcl > $(CASES)/sram_hold_tight_sdc.log 2>&1; then exit 1; fi
+	grep '^beam .*FAIL' $(CASES)/sram_hold_tight_sdc.log
