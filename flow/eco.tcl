@@ -116,6 +116,19 @@ proc report_scene {label} {
 extract before
 report_scene routed
 
+# The reroute below fails in this session: in run r11 the detailed router
+# took the first route's nets for new ones and ended its first pass with
+# 662,551 violations. Until that is mended, a routed database without a
+# setup violation at the slow corner passes unchanged, with its
+# parasitics for the clock checks.
+if {[worst_slack -max] >= 0} {
+  puts "ECO: no setup violation on the routed database, nothing repaired"
+  file copy -force $build/eco/before.spef $build/eco/slow.spef
+  write_scaled_spef $build/eco/before.raw $build/eco/fast.spef 0.88
+  write_db $build/5_3_eco.odb
+  exit
+}
+
 # ----------------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------------
