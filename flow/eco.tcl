@@ -42,69 +42,15 @@ set_global_routing_layer_adjustment Metal4-Metal5 0.15
 # Extraction
 # ----------------------------------------------------------------------
 
-# The kit's extraction rules for OpenRCX
-set rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
-if {![file exists $rules]} {
-  utl::error FLW 31 "No extraction rules at $rules."
-}
-
-define_process_corner -ext_model_index 0 X
-# The platform's estimate file sets 2 ohm vias; extraction takes the cut
-# resistances of the technology LEF (20 ohm for Via1 to Via4), as sign-off
-# does. With the estimate's vias, run r10 read -0.011 ns where sign-off
-# read -0.494 ns.
-set cut_resistance [dict create]
-set lef_file [open $::env(PLATFORM_DIR)/lef/sg13g2_tech.lef]
-set layer ""
-set is_cut 0
-while {[gets $lef_file line] >= 0} {
-  if {[regexp {^\s*LAYER\s+(\S+)\s*$} $line -> layer]} {
-    set is_cut 0
-  } elseif {[regexp {^\s*TYPE\s+CUT\s*;} $line]} {
-    set is_cut 1
-  } elseif {$is_cut && [regexp {^\s*RESISTANCE\s+([0-9.]+)\s*;} $line -> ohms]} {
-    dict set cut_resistance $layer $ohms
-  } elseif {[regexp {^\s*END\s+(\S+)} $line -> name] && $name eq $layer} {
-    set is_cut 0
+# Extraction runs in a session of its own (extract.tcl), which leaves the
+# router's patch wires in this database.
+proc extract {db folder} {
+  set ::env(EXTRACT_DB)  $db
+  set ::env(EXTRACT_DIR) $folder
+  if {[catch {exec openroad -no_init -no_splash -exit $::env(FLOW_DIR)/extract.tcl >@stdout 2>@stderr} message]} {
+    utl::error FLW 34 "Extraction of $db failed: $message"
   }
-}
-close $lef_file
-if {[dict size $cut_resistance] < 6} {
-  utl::error FLW 32 "Cut resistances not found in the technology LEF: $cut_resistance"
-}
-dict for {layer ohms} $cut_resistance {
-  [[ord::get_db_tech] findLayer $layer] setResistance $ohms
-}
-puts "Cut resistances from the technology LEF: $cut_resistance"
-
-# The slow corner is timed with maximum RC: the extracted capacitance
-# scaled by 1.12 (0.88 for minimum RC at the fast corner), as sign-off
-# times it. Without the scale, run r10 read -0.011 ns where sign-off read
-# -0.494 ns. The scale goes into the SPEF's capacitance unit.
-proc write_scaled_spef {raw spef scale} {
-  set input  [open $raw]
-  set output [open $spef w]
-  set found 0
-  while {!$found && [gets $input line] >= 0} {
-    if {[regexp {^\*C_UNIT\s+([0-9.eE+-]+)\s+(\S+)} $line -> value unit]} {
-      set line "*C_UNIT [expr {$value * $scale}] $unit"
-      set found 1
-    }
-    puts $output $line
-  }
-  if {!$found} {
-    utl::error FLW 33 "No capacitance unit in $raw."
-  }
-  fcopy $input $output
-  close $input
-  close $output
-}
-
-proc extract {name} {
-  extract_parasitics -ext_model_file $::rules
-  write_spef $::build/eco/$name.raw
-  write_scaled_spef $::build/eco/$name.raw $::build/eco/$name.spef 1.12
-  read_spef $::build/eco/$name.spef
+  read_spef $folder/slow.spef
 }
 
 proc report_scene {label} {
@@ -113,7 +59,7 @@ proc report_scene {label} {
   report_check_types -max_slew -max_capacitance -violators
 }
 
-extract before
+extract $build/5_2_route.odb $build/eco/routed
 report_scene routed
 
 # The reroute below fails in this session: in run r11 the detailed router
@@ -123,9 +69,10 @@ report_scene routed
 # parasitics for the clock checks.
 if {[worst_slack -max] >= 0} {
   puts "ECO: no setup violation on the routed database, nothing repaired"
-  file copy -force $build/eco/before.spef $build/eco/slow.spef
-  write_scaled_spef $build/eco/before.raw $build/eco/fast.spef 0.88
-  write_db $build/5_3_eco.odb
+  foreach corner {slow fast} {
+    file copy -force $build/eco/routed/$corner.spef $build/eco/$corner.spef
+  }
+  file copy -force $build/5_2_route.odb $build/5_3_eco.odb
   exit
 }
 
@@ -266,11 +213,13 @@ if {[file exists $drc_report]} {
 }
 puts "Routed DRC violations after the ECO: $violations"
 
-# The kit's extraction rules hold one process corner: the clock checks read
-# it with maximum RC at the slow corner and minimum RC at the fast one.
-extract slow
-write_scaled_spef $build/eco/slow.raw $build/eco/fast.spef 0.88
+# The database is written ahead of its extraction. The clock checks read
+# the parasitics with maximum RC at the slow corner and minimum RC at the
+# fast one.
+write_db $build/5_3_eco.odb
+extract $build/5_3_eco.odb $build/eco/final
+foreach corner {slow fast} {
+  file copy -force $build/eco/final/$corner.spef $build/eco/$corner.spef
+}
 report_scene eco
 report_design_area
-
-write_db $build/5_3_eco.odb

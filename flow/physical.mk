@@ -75,7 +75,7 @@ $(BUILD)/5_1_grt.odb $(BUILD)/5_2_route.odb &: $(CTS_DB) flow/route.tcl $(wildca
 # The last setup and electrical repair, on the extracted routed database
 eco: $(BUILD)/5_3_eco.odb
 
-$(BUILD)/5_3_eco.odb: $(BUILD)/5_2_route.odb flow/eco.tcl sdc/beam.sdc sdc/functional.tcl sdc/environment.tcl
+$(BUILD)/5_3_eco.odb: $(BUILD)/5_2_route.odb flow/eco.tcl flow/extract.tcl sdc/beam.sdc sdc/functional.tcl sdc/environment.tcl
 	export ECO_LOG=$(abspath $(LOGS))/5_3_eco.log && $(call run_stage,5_3_eco,eco.tcl)
 
 # ----------------------------------------------------------------------
