@@ -73,6 +73,8 @@ if {[worst_slack -max] >= 0} {
     file copy -force $build/eco/routed/$corner.spef $build/eco/$corner.spef
   }
   file copy -force $build/5_2_route.odb $build/5_3_eco.odb
+  # A copy keeps its source's date, which would leave the stage out of date.
+  file mtime $build/5_3_eco.odb [clock seconds]
   exit
 }
 
