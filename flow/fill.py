@@ -147,9 +147,9 @@ def metal_tile(name, number, horizontal, size, space):
 # The tiles stand on a fixed pitch and miss most gaps between routed
 # wires, which left Metal2 and Metal3 at 21 to 23% in the 800 um windows
 # over the logic (M2Fil.h, M3Fil.h: at least 25%). The last pass fills what
-# is left as polygons: every place at least 0.43 um from metal and from the
-# fill so far, cut into cells of at most 5 um (MFil.a2) that stand 0.43 um
-# apart (MFil.b), less every part of 1 um width or less (MFil.a1).
+# is left: every place at least 0.43 um from metal and from the fill so
+# far, cut into cells of at most 5 um (MFil.a2) that stand 0.43 um apart
+# (MFil.b), less every part under 1 um wide (MFil.a1).
 gap_fill_space = 0.43
 gap_fill_cell  = 5.0
 gap_fill_min   = 1.0
@@ -170,9 +170,23 @@ def gap_fill(number, blocked):
         x += um(pitch)
     half = um(gap_fill_min / 2)
     shapes = (free & cells).sized(-half).sized(half) & free
-    shapes = shapes.sized(-half).sized(half)
-    top.shapes(layer(number, filler_datatype)).insert(shapes)
-    return shapes.count()
+    shapes = shapes.sized(-half).sized(half).merged()
+    # The opening leaves polygons whose parts meet corner to corner, which
+    # are narrower than 1 um across the corner (M2Fil.a1 in run r12), and
+    # a few parts closer than the filler spacing (M2Fil.b). Only rectangles
+    # of at least 1 um are kept, and any that stands closer than the
+    # spacing to another filler shape is dropped.
+    boxes = pya.Region()
+    for polygon in shapes.each():
+        if polygon.is_box():
+            boxes.insert(polygon)
+    boxes = boxes.with_bbox_min(um(gap_fill_min), None, False)
+    close = (boxes + placed).space_check(um(gap_fill_space))
+    boxes -= boxes.interacting(close.edges())
+    narrow = boxes.width_check(um(gap_fill_min))
+    boxes -= boxes.interacting(narrow.edges())
+    top.shapes(layer(number, filler_datatype)).insert(boxes)
+    return boxes.count()
 
 
 # ----------------------------------------------------------------------
