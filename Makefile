@@ -31,9 +31,13 @@ SIGNOFF_FLAGS ?= --record
 
 .PHONY: signoff final_checks
 
+# The own checks run whatever the sign-off verdict, and the target fails
+# if either fails.
 signoff: $(BUILD)/6_final.gds
-	$(SIGNOFF) run signoff/pearlite.toml $(SIGNOFF_FLAGS)
-	$(MAKE) final_checks
+	status=0; \
+	$(SIGNOFF) run signoff/pearlite.toml $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) final_checks || status=1; \
+	exit $$status
 
 final_checks: $(BUILD)/6_final.odb $(BUILD)/5_3_eco.odb
 	$(MAKE) check_floorplan

@@ -14,8 +14,9 @@ work, by working concrete cases through it. A second review of the plan
 added four cases (S1 to S4). Each finding that held is listed below with its
 failing case, its severity, the fix taken into the specification, and the
 bench run or flow run that covers it. Bench runs are named by their plusargs
-(the Pearlite-L0T verification plan, section Runs). A cover marked open has
-not yet been run on the final layout, and the README lists it.
+(the Pearlite-L0T verification plan, section Runs); flow runs by their
+name in runs/runs.rst. A cover marked open has not yet been run on the
+final layout, and the README lists it.
 
 2 Findings
 ==========
@@ -41,22 +42,26 @@ R4     serious    An sck-clocked reset             No sck reset synchronizer; th
                   synchronizer loses the first     shifter is cleared while rst_n   resets (write and read in the
                   two bits of the first SPI        is low or spi_cs_n high; least   first transaction 100 ns after
                   transaction after a reset.       time rst_n to spi_cs_n 100 ns.   rst_n rises).
-R5     serious    Case analysis on the mux         No case analysis on the          Sign-off timing, gated-clock
-                  enables removes the gating       enables; the idle source is      group, every mode at slow and
-                  checks.                          stopped at the mux output; the   fast. Placed timing shows
-                                                   scan select acts ahead of the    both gates checked in beam;
-                                                   enable registers, so the checks  the routed run is open.
-                                                   stand in shift mode too.
+R5     serious    Case analysis on the mux         No case analysis on the          Sign-off timing of run r12,
+                  enables removes the gating       enables; the idle source is      gated-clock group: both gates
+                  checks.                          stopped at the mux output; the   are checked in every mode at
+                                                   scan select acts ahead of the    slow, typical and fast. Worst
+                                                   enable registers, so the checks  setup +1.854 ns (beam gate,
+                                                   stand in shift mode too.         slow), worst hold +0.467 ns
+                                                                                    (beam gate, fast).
 R6     serious    A scan mux at the clk_core       Scan select folded into the      Own skew and insertion
                   root and the late derate put     glitch-free mux; budget 3.33 ns  measurement from both pads in
-                  insertion near 3.8 ns.           before derate; a rule-built      beam and standalone: 3.469 ns
-                                                   trunk with clock gates cloned    and 0.443 ns at slow after the
-                                                   among their registers.           tree (run r09); routed run
-                                                                                    open.
+                  insertion near 3.8 ns.           before derate; a rule-built      beam and standalone on the
+                                                   trunk with clock gates cloned    routed layout of run r11
+                                                   among their registers.           (extracted, maximum and
+                                                                                    minimum RC): insertion 3.136
+                                                                                    ns slow and 1.346 ns fast,
+                                                                                    skew 0.393 and 0.171 ns.
 R7     serious    Rotated rings face the notch     Every SRAM unrotated (R0 or      CI floorplan check (macro
-                  and their upright Metal4         MX), rings along horizontal      orientation and pin edge);
-                  supplies cannot meet Metal5      core edges, Metal5 straps        sign-off macros and grid
-                  straps.                          across them.                     checks.
+                  and their upright Metal4         MX), rings along horizontal      orientation and pin edge,
+                  supplies cannot meet Metal5      core edges, Metal5 straps        8 SRAMs, 0 faults); sign-off
+                  straps.                          across them.                     macros (11 of 11) and grid
+                                                                                    (11 of 11) in run r12.
 R8     minor      A 16-entry hit FIFO overflows    20 entries.                      Bench run standalone (32
                   on 32 leading then 32 trailing                                    leading then 32 trailing edges
                   edges.                                                            on both phases).
@@ -66,9 +71,12 @@ R9     minor      A negative TOT pairs into the    Pair only when 0 < trail - le
 R10    minor      A switch away from a stopped     An activity detector on the new  Bench run clockstop.
                   clock never completes.           source clears the old enable
                                                    after 16 cycles.
-R11    minor      SRAM input hold is 0.85 to       Plan 300 to 600 hold-delay       Hold repair count and fast
-                  1.38 ns at slow.                 cells, room at the pin edges.    hold slack on SRAM inputs in
-                                                                                    the first full run (open).
+R11    minor      SRAM input hold is 0.85 to       Plan 300 to 600 hold-delay       make check_sram_hold on the
+                  1.38 ns at slow.                 cells, room at the pin edges.    final layout of run r11: 887
+                                                                                    hold buffers in the database,
+                                                                                    worst SRAM input hold +0.027
+                                                                                    ns at fast (every mode);
+                                                                                    sign-off hold met in run r12.
 R12    minor      Pad slot count and receive       32 slots per side; the receive   CI floorplan check (pin
                   zone wording.                    zone takes the whole west edge   sides).
                                                    and the north edge's west half.
@@ -81,10 +89,12 @@ S2     serious    A fast local oscillator moves    Every 16 slots the reference 
                   the reference ahead of the       moves back to one slot after     (clk_local 1% fast for 60 us,
                   words, and the slowest           the newest word when it leads    no LATE count) and pairing
                   crossings are dropped.           by 2 slots or more.              (move-back probe).
-S3     serious    Asynchronous exceptions          In shift mode clk_local and      Sign-off timing in shift mode,
-                  between clk_local and clk_core   clk_core are one synchronous     hold at fast; hold repair in
-                  in shift mode hide capture       family with no exception         shift mode in the clock tree
-                  hold failures between trees.     between them.                    stage (open).
+S3     serious    Asynchronous exceptions          In shift mode clk_local and      Sign-off timing of run r12 in
+                  between clk_local and clk_core   clk_core are one synchronous     shift mode: hold met at slow
+                  in shift mode hide capture       family with no exception         (+0.161 ns), typical (+0.091)
+                  hold failures between trees.     between them.                    and fast (+0.027); shift-mode
+                                                                                    hold repair in the clock tree
+                                                                                    stage.
 S4     serious    The one-cycle pairing loop       The incoming edge's acceptance   Bench run datapath (trailing
                   needs the time compare, or a     bounds are computed one stage    500, leading 900, trailing
                   later edge on the same channel   ahead and compared in parallel   950 pairs with width 50);

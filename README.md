@@ -12,43 +12,53 @@ flat level, `pearlite`, with its pad ring: a 3,200 um square die whose
 L-shaped core leaves the northeast quarter to the front-end group's dose and
 temperature monitor, about 55,000 logic cells and eight SRAMs.
 
-![Routed trial layout](doc/images/layout.png)
+![Routed layout](doc/images/layout.png)
 
-The design is **not signed off**. The picture is the routed database of
-run r10 (flow of commit 2703cf2), on which the first full `signoff run`
-was made; its misses stand in `signoff/pending` and in the run record
-runs/r06_first_signoff.rst. RTL freeze holds from commit 4b523a9: later RTL
+The design is **not signed off**. The last full `signoff run` (run r12,
+flow of commit 46802cb) ended SIGNOFF FAIL on one check, the kit DRC, whose
+only markers (5,288) were filler shapes of a new fill pass; every other
+check passed but for three rows of `signoff/pending`. The fill pass was
+mended in commit c5255ee (run r13, same routed database), whose DRC run
+had not ended when this README was written; that miss is now a pending row
+too. The open items are listed under Status. The picture is the final
+database of run r12. RTL freeze holds from commit 4b523a9: later RTL
 changes need a reason from a report, a review or a failing test.
 
 ## Targets and results
 
 Measured figures come from the run and commit named in each row (runs are
-listed in [runs/runs.rst](runs/runs.rst)). Timing before routing uses
-placement parasitics at the slow corner (1.08 V, 125 C) with 5% OCV and
-the mode's uncertainty; it is not a sign-off figure.
+listed in [runs/runs.rst](runs/runs.rst), run r12 in
+[runs/r07_second_signoff.rst](runs/r07_second_signoff.rst)). Sign-off
+times the slow corner (1.08 V, 125 C) with maximum RC (extracted
+capacitance times 1.12) and the fast corner with minimum RC, with 5% OCV
+and the mode's uncertainty.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Beam mode setup, clk_core 118 MHz, slow | WNS >= 0 | -0.494 ns, 341 endpoints (sign-off) | r10, 2703cf2 |
-| Standalone mode setup, 100 MHz, slow | WNS >= 0 | met (sign-off) | r10, 2703cf2 |
-| Scan shift setup, 25 MHz, slow | WNS >= 0 | -3.471 ns, scan_en to SCE (sign-off) | r10, 2703cf2 |
-| Hold, every mode at slow, typical and fast | >= 0 | met (sign-off) | r10, 2703cf2 |
-| clk_core insertion from either pad, both modes | 3.5 ns | 3.469 ns (slow), 1.713 ns (fast), placement parasitics | r09, 2703cf2 |
-| clk_core skew, both modes | 0.6 ns | 0.443 ns (slow), 0.203 ns (fast), placement parasitics | r09, 2703cf2 |
-| Clock-pin slew at typical (sign-off) | 150 ps | 221 ps at 992 pins | r10, 2703cf2 |
-| Static IR drop per rail | 3% | VDD 0.40%, VSS 0.43% | r10, 2703cf2 |
-| TopMetal2 spacing (TM2.bR) | 5 um | 6.0 um closest wide pair, final layout | r10, 2703cf2 |
-| Starting utilization over the L-shaped core | 52% | 52.1% (S = 2,293 um) | r09, 2703cf2 |
-| Routed DRC (router), antenna, overflow | 0 | 0, 0, 0 | r10, 2703cf2 |
-| LVS of the GDS | clean | pass (22 of 22 items) | r10, 2703cf2 |
-| Kit DRC on the GDS | clean | front end and wells clean; TopVia2 (80) and wide-metal slot (11) markers at the pad straps, 11 local fill windows; one extra deck unfinished | r10, 2703cf2 |
-| Scan shift through every chain | pass | chain 2 fails on r10 (clone); passes after the fix on a rebuilt tree | r10, 2703cf2 |
-| Link words taken at peak in beam mode (bench) | 100% | 100% | bench, 2703cf2 |
-| Core cycles per hit in the crossing match (bench) | <= 2.0 | 2.0 | bench, 2703cf2 |
-| RTL lines and branches covered | 90% | passed | r10, 2703cf2 |
-| Mutants caught, all / control | 26 of 30 / 14 of 20 | 26 / 19 | r10, 2703cf2 |
-| Gate-level bench on the final netlist | pass | pass | r10, 2703cf2 |
-| Logic cells (CROSS_DEPTH = 6) | planned about 31,000 | 55,300 | r02, 62b9096 |
+| Beam mode setup, clk_core 118 MHz, slow | WNS >= 0 | +0.029 ns, TNS 0 (sign-off) | r12, 46802cb |
+| Standalone mode setup, 100 MHz, slow | WNS >= 0 | +1.042 ns (sign-off) | r12, 46802cb |
+| Scan shift setup, 25 MHz, slow | WNS >= 0 | +1.854 ns (sign-off) | r12, 46802cb |
+| Hold, every mode | >= 0 | +0.161 ns slow, +0.091 ns typical, +0.027 ns fast (sign-off) | r12, 46802cb |
+| clk_core insertion from either pad, both modes | 3.5 ns | 3.136 ns (slow), 1.346 ns (fast), routed, extracted | r11, 5fd6804 |
+| clk_core skew, both modes | 0.6 ns | 0.393 ns (slow), 0.171 ns (fast), routed, extracted | r11, 5fd6804 |
+| Clock-pin slew at typical (sign-off) | 150 ps | 115.9 ps worst | r12, 46802cb |
+| Port-register clock skew (sign-off) | 1.2 ns in shift | 1.331 ns in shift mode at slow (pending) | r12, 46802cb |
+| Electrical: slew, capacitance, fanout (sign-off) | Liberty | one SRAM input at 0.620 ns against 0.595 ns (pending) | r12, 46802cb |
+| Static IR drop per rail | 3% | VDD 0.47%, VSS 0.49% | r12, 46802cb |
+| TopMetal2 spacing (TM2.bR) | 5 um | 6.0 um closest wide pair, final database | r12, 46802cb |
+| Utilization over the L-shaped core | 52% at floorplan | 53.9% placed (3.940 mm2) | r12, 46802cb |
+| Routed DRC (router), antenna, overflow | 0 | 0, 0, 0 | r11, 5fd6804 |
+| LVS of the GDS | clean | pass (22 of 22 items) | r12, 46802cb |
+| Kit DRC on the GDS | clean | 5,288 markers, all filler shapes of the gap fill (M2Fil.a1 1,638, M2Fil.b 1,572, Metal3 to Metal5 2,078); every other rule of the 863 and the density deck clean (the kit bond pads' Pad.fR markers are not counted). Fill mended in c5255ee; its DRC run (r13) had not ended at this commit | r12, 46802cb |
+| Scan shift through every chain, final netlist | pass | 4 chains of 3,150 registers pass | r12, 46802cb |
+| SRAM input hold at fast, every mode | >= 0 | +0.027 ns worst, 887 hold buffers | r12, 46802cb |
+| Link words taken at peak in beam mode (bench) | 100% | 100% | bench, 46802cb |
+| Core cycles per hit in the crossing match (bench) | <= 2.0 | 2.0 | bench, 46802cb |
+| RTL lines and branches covered | 90% | 100% lines, 98.4% branches | r12, 46802cb |
+| Mutants caught, all / control | 26 of 30 / 14 of 20 | 26 / 19 | r12, 46802cb |
+| Gate-level bench on the final netlist | pass | pass (24 of 24) | r12, 46802cb |
+| Logic cells (CROSS_DEPTH = 6) | planned about 31,000 | 54,616 (sign-off count) | r12, 46802cb |
+| Power, bench workload, typical | (none) | 92.2 mW (clock 42.0 mW) | r12, 46802cb |
 
 ## Status
 
@@ -56,20 +66,41 @@ Closed: the specification and interface, the reference model, the RTL at
 full size (frozen), the self-checking testbench (twelve runs; coverage,
 mutants and the gate-level runs pass), the constraints of the three modes,
 synthesis, the floorplan with the pad ring and the L-shaped core, the power
-grid (IR drop 0.4%), scan replacement and four chains of 3,150 registers,
-clock trees within the skew and insertion targets before routing, timing
-repair in every mode and corner, routing with no DRC or antenna violation,
-the GDS with seal ring and fill, and the first full sign-off run. The
-landing checks (`make test`) pass on a clean clone in about 17 minutes.
+grid, scan replacement with a balanced scan-enable tree and four chains of
+3,150 registers, the clock trees within the skew and insertion targets on
+the routed layout, timing repair in every mode and corner, routing with no
+DRC or antenna violation, the GDS with seal ring and fill, and the full
+sign-off run r12: setup and hold met in every mode at slow, typical and
+fast; structure, equivalence to the RTL and the synthesized netlist,
+crossings, constraints, power, IR drop, gate-level simulation, LVS and the
+routing rules pass. The landing checks (`make test`) pass on a clean clone (12 of 12 steps, commit c5255ee, 33 minutes on a loaded machine).
 
-Open, each listed in `signoff/pending`: beam setup (-0.494 ns) and shift
-setup (-3.471 ns) after routing, clock-pin slew at typical, two slew and
-capacitance misses, the fixes made after run r10 (receive scan clock mux
-clone, scan_mode buffering, crossing entries) which need a rebuild and a
-new run, local metal fill windows, and the kit DRC, which did not finish. The routing layer item is a fault of the check (bond pads counted
-as signals). The logic is 1.8 times the planned cell count (run record
-r01). The design has one level, so flat timing across a hierarchy does not
-apply.
+Open, each a row of `signoff/pending`:
+
+* One SRAM data input (quadrant 2, slew SRAM, A_DIN[6]) at 0.620 ns
+  against its 0.595 ns limit at the slow corner. The ECO stage
+  (flow/eco.tcl) repairs setup and electrical misses on the routed
+  database, but its reroute does not work yet: in a fresh session the
+  detailed router took the first route's nets for new ones (662,551
+  violations after its first pass in run r11). It therefore passes a
+  database without setup violations on unchanged.
+* Port-register clock skew in shift mode (1.331 ns against 1.2 ns): the
+  glitch-free mux's own registers run on the clk_local pad ahead of the
+  mux, 1.3 ns before the tree's registers; scan_en reaches them with 24 ns
+  of setup slack.
+* The kit DRC: the gap pass of the metal fill, new in this pass, left
+  5,288 filler-shape markers in run r12 (minimum filler width and spacing).
+  The pass now keeps only rectangles of at least 1 um clear of other fill
+  (commit c5255ee); the DRC run of that layout had not ended at this
+  commit. The pass was added because the local 800 um windows over the
+  logic held only 21 to 23% Metal2 and Metal3 (at least 25%); with it the
+  density deck finds no window under the limit (run r12).
+* The routing layer item is a fault of the check (bond pads on TopMetal2
+  counted as signals): a row whose reason starts with 'tool:'. The project's
+  floorplan check finds no signal wire above Metal5 and stands in for it.
+
+The logic is 1.8 times the planned cell count (run record r01). The design
+has one level, so flat timing across a hierarchy does not apply.
 
 ## Building and testing
 
@@ -85,8 +116,10 @@ Verilator, Icarus Verilog, KLayout and the IHP SG13G2 kit (`$PDK_ROOT`).
 | `make place_timing` | ideal-clock timing of the placed database in each mode |
 | `make scan`, `make cts` | scan stitching, clock trees and timing repair to `4_3_repair.odb` |
 | `make check_clocks` | clk_core skew and insertion from both pads, and clock-path slew |
-| `make route`, `make finish`, `make gds`, `make handoff` | routing, final database, GDS with seal ring and fill, hand-off views |
-| `signoff run signoff/pearlite.toml` | the full sign-off |
+| `make route`, `make eco`, `make finish`, `make gds`, `make handoff` | routing, the ECO stage on the routed database, final database, GDS with seal ring and fill, hand-off views (GDS, LEF, Liberty and SPEF per corner, netlist, SDC per mode) |
+| `make signoff` | rebuilds everything to the GDS, runs `signoff run signoff/pearlite.toml --record` and then `make final_checks` |
+| `make final_checks` | the project's checks on the final layout: floorplan and utilization, TopMetal2 spacing, clk_core skew, insertion and clock slew with the routed parasitics, scan shift through every chain, SRAM input hold, four-state reset |
+| `signoff run signoff/pearlite.toml` | the full sign-off, the project's sign-off tool |
 
 The test command is `make test`, which `.ci/run` calls.
 
