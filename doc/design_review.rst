@@ -52,7 +52,7 @@ R5     serious    Case analysis on the mux         No case analysis on the      
 R6     serious    A scan mux at the clk_core       Scan select folded into the      Own skew and insertion
                   root and the late derate put     glitch-free mux; budget 3.33 ns  measurement from both pads in
                   insertion near 3.8 ns.           before derate; a rule-built      beam and standalone on the
-                                                   trunk with clock gates cloned    routed layout of run r11
+                                                   trunk with clock gates cloned    routed layout of run r12
                                                    among their registers.           (extracted, maximum and
                                                                                     minimum RC): insertion 3.136
                                                                                     ns slow and 1.346 ns fast,
@@ -72,7 +72,7 @@ R10    minor      A switch away from a stopped     An activity detector on the n
                   clock never completes.           source clears the old enable
                                                    after 16 cycles.
 R11    minor      SRAM input hold is 0.85 to       Plan 300 to 600 hold-delay       make check_sram_hold on the
-                  1.38 ns at slow.                 cells, room at the pin edges.    final layout of run r11: 887
+                  1.38 ns at slow.                 cells, room at the pin edges.    final layout of run r12: 887
                                                                                     hold buffers in the database,
                                                                                     worst SRAM input hold +0.027
                                                                                     ns at fast (every mode);

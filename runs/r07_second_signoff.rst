@@ -116,10 +116,10 @@ clocks         open     29 of 30: port-register skew in shift mode 1.331 ns
 electrical     open     25 of 28: u_core.u_quadrant_2.u_slew.u_sram/A_DIN[6]
                         at 0.620 ns against 0.595 ns, slow, every mode
                         (pending row)
-corners,       pass
-parasitics
-sdc,           pass
-exceptions
+corners        pass
+parasitics     pass
+sdc            pass
+exceptions     pass
 grid, macros   pass     11 of 11 each
 antenna        pass
 power          pass     6 of 6

@@ -39,8 +39,8 @@ and the mode's uncertainty.
 | Standalone mode setup, 100 MHz, slow | WNS >= 0 | +1.042 ns (sign-off) | r12, 46802cb |
 | Scan shift setup, 25 MHz, slow | WNS >= 0 | +1.854 ns (sign-off) | r12, 46802cb |
 | Hold, every mode | >= 0 | +0.161 ns slow, +0.091 ns typical, +0.027 ns fast (sign-off) | r12, 46802cb |
-| clk_core insertion from either pad, both modes | 3.5 ns | 3.136 ns (slow), 1.346 ns (fast), routed, extracted | r11, 5fd6804 |
-| clk_core skew, both modes | 0.6 ns | 0.393 ns (slow), 0.171 ns (fast), routed, extracted | r11, 5fd6804 |
+| clk_core insertion from either pad, both modes | 3.5 ns | 3.136 ns (slow), 1.346 ns (fast), routed, extracted | r12, 46802cb |
+| clk_core skew, both modes | 0.6 ns | 0.393 ns (slow), 0.171 ns (fast), routed, extracted | r12, 46802cb |
 | Clock-pin slew at typical (sign-off) | 150 ps | 115.9 ps worst | r12, 46802cb |
 | Port-register clock skew (sign-off) | 1.2 ns in shift | 1.331 ns in shift mode at slow (pending) | r12, 46802cb |
 | Electrical: slew, capacitance, fanout (sign-off) | Liberty | one SRAM input at 0.620 ns against 0.595 ns (pending) | r12, 46802cb |
