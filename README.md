@@ -18,9 +18,10 @@ The design is **not signed off**. The last full `signoff run` (run r12,
 flow of commit 46802cb) ended SIGNOFF FAIL on one check, the kit DRC, whose
 only markers (5,288) were filler shapes of a new fill pass; every other
 check passed but for three rows of `signoff/pending`. The fill pass was
-mended in commit c5255ee (run r13, same routed database), whose DRC run
-had not ended when this README was written; that miss is now a pending row
-too. The open items are listed under Status. The picture is the final
+mended in commit c5255ee (run r13, same routed database): its DRC run
+finds no counted marker in ten of its eleven decks, filler and density
+rules included, and the last deck (front-end extra rules) had not ended
+when this README was written; the DRC item is a pending row until it has. The open items are listed under Status. The picture is the final
 database of run r12. RTL freeze holds from commit 4b523a9: later RTL
 changes need a reason from a report, a review or a failing test.
 
@@ -49,7 +50,7 @@ and the mode's uncertainty.
 | Utilization over the L-shaped core | 52% at floorplan | 53.9% placed (3.940 mm2) | r12, 46802cb |
 | Routed DRC (router), antenna, overflow | 0 | 0, 0, 0 | r11, 5fd6804 |
 | LVS of the GDS | clean | pass (22 of 22 items) | r12, 46802cb |
-| Kit DRC on the GDS | clean | 5,288 markers, all filler shapes of the gap fill (M2Fil.a1 1,638, M2Fil.b 1,572, Metal3 to Metal5 2,078); every other rule of the 863 and the density deck clean (the kit bond pads' Pad.fR markers are not counted). Fill mended in c5255ee; its DRC run (r13) had not ended at this commit | r12, 46802cb |
+| Kit DRC on the GDS | clean | 5,288 markers, all filler shapes of the gap fill (M2Fil.a1 1,638, M2Fil.b 1,572, Metal3 to Metal5 2,078); every other rule of the 863 and the density deck clean (the kit bond pads' Pad.fR markers are not counted). Fill mended in c5255ee: on that layout (r13) every deck but the front-end extra deck is clean, filler and density rules included; that deck had not ended at this commit | r12, 46802cb |
 | Scan shift through every chain, final netlist | pass | 4 chains of 3,150 registers pass | r12, 46802cb |
 | SRAM input hold at fast, every mode | >= 0 | +0.027 ns worst, 887 hold buffers | r12, 46802cb |
 | Link words taken at peak in beam mode (bench) | 100% | 100% | bench, 46802cb |
@@ -91,8 +92,8 @@ Open, each a row of `signoff/pending`:
 * The kit DRC: the gap pass of the metal fill, new in this pass, left
   5,288 filler-shape markers in run r12 (minimum filler width and spacing).
   The pass now keeps only rectangles of at least 1 um clear of other fill
-  (commit c5255ee); the DRC run of that layout had not ended at this
-  commit. The pass was added because the local 800 um windows over the
+  (commit c5255ee); on that layout ten of the eleven DRC decks are clean,
+  and the front-end extra deck had not ended at this commit. The pass was added because the local 800 um windows over the
   logic held only 21 to 23% Metal2 and Metal3 (at least 25%); with it the
   density deck finds no window under the limit (run r12).
 * The routing layer item is a fault of the check (bond pads on TopMetal2
