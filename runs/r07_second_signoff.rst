@@ -166,7 +166,7 @@ shift) and the worst hold slack +0.467 ns (beam gate, fast).
   of at least 1 um that stand 0.43 um clear of other fill (commit
   c5255ee); on the r12 database the lowest 800 um Metal2 window then
   covers 25.6%, Metal3 27.2% and Metal4 34.4% (limit 25%). That layout is
-  run r13. Its ``signoff run --only drc`` (started on 12 cores beside other
+  run r13. Its ``signoff run --only drc`` (started on eight cores beside other
   runs) found no counted marker in the back-end, front-end, wells, density
   and five extra decks, filler rules included; the front-end extra deck
   had not ended when this record was written.

@@ -26,11 +26,13 @@ r09   2703cf2  clock tree        -0.218   -3.095    0.125    --        --     --
 r10   2703cf2  sign-off run      -0.494   -43.22    met      0         0      2,276,147   r06_first_signoff.rst
 r11   5fd6804  sign-off, part    0.029    0.000     0.161    0         0      2,393,951   r07_second_signoff.rst
 r12   46802cb  sign-off run      0.029    0.000     0.161    0         0      2,393,951   r07_second_signoff.rst
+r13   c5255ee  DRC of new fill   --       --        --       --        --     2,393,951   r07_second_signoff.rst
 ====  =======  ================  =======  ========  =======  ========  =====  ==========  =========================
 
 From r10 on, slacks are sign-off's, with extracted parasitics; its DRC
 column is the router's count. Run r12 is run r11's routed database with
-the later ECO and finish stages (record r07_second_signoff.rst).
+the later ECO and finish stages, and run r13 is r12's with the mended fill
+(record r07_second_signoff.rst).
 
 Synthesis area is the whole netlist with the mapper's buffers, SRAMs and
 pads. Placement area is the standard cells and SRAMs after buffer removal,
