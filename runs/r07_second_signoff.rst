@@ -162,11 +162,10 @@ shift) and the worst hold slack +0.467 ns (beam gate, fast).
   second time with the first route kept: its first pass had no violation.
   The next step is to move the ECO there and try it with real changes.
 * The SRAM input slew and the shift-mode port skew above.
-* The filler markers. The gap pass of the fill now keeps only rectangles
+* Closed by run r13: the filler markers. The gap pass of the fill now keeps only rectangles
   of at least 1 um that stand 0.43 um clear of other fill (commit
   c5255ee); on the r12 database the lowest 800 um Metal2 window then
   covers 25.6%, Metal3 27.2% and Metal4 34.4% (limit 25%). That layout is
-  run r13. Its ``signoff run --only drc`` (started on eight cores beside other
-  runs) found no counted marker in the back-end, front-end, wells, density
-  and five extra decks, filler rules included; the front-end extra deck
-  had not ended when this record was written.
+  run r13. Its ``signoff run --only drc`` passes (3 of 3 items: the GDS
+  holds every shape and cell of the database, and no deck has a marker),
+  in 89 minutes on eight cores beside other runs.

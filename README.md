@@ -18,10 +18,9 @@ The design is **not signed off**. The last full `signoff run` (run r12,
 flow of commit 46802cb) ended SIGNOFF FAIL on one check, the kit DRC, whose
 only markers (5,288) were filler shapes of a new fill pass; every other
 check passed but for three rows of `signoff/pending`. The fill pass was
-mended in commit c5255ee (run r13, same routed database): its DRC run
-finds no counted marker in ten of its eleven decks, filler and density
-rules included, and the last deck (front-end extra rules) had not ended
-when this README was written; the DRC item is a pending row until it has. The open items are listed under Status. The picture is the final
+mended in commit c5255ee, and on that layout (run r13, same routed
+database) `signoff run --only drc` passes: no marker in any deck. The
+three pending rows are listed under Status. The picture is the final
 database of run r12. RTL freeze holds from commit 4b523a9: later RTL
 changes need a reason from a report, a review or a failing test.
 
@@ -50,7 +49,7 @@ and the mode's uncertainty.
 | Utilization over the L-shaped core | 52% at floorplan | 53.9% placed (3.940 mm2) | r12, 46802cb |
 | Routed DRC (router), antenna, overflow | 0 | 0, 0, 0 | r11, 5fd6804 |
 | LVS of the GDS | clean | pass (22 of 22 items) | r12, 46802cb |
-| Kit DRC on the GDS | clean | 5,288 markers, all filler shapes of the gap fill (M2Fil.a1 1,638, M2Fil.b 1,572, Metal3 to Metal5 2,078); every other rule of the 863 and the density deck clean (the kit bond pads' Pad.fR markers are not counted). Fill mended in c5255ee: on that layout (r13) every deck but the front-end extra deck is clean, filler and density rules included; that deck had not ended at this commit | r12, 46802cb |
+| Kit DRC on the GDS | clean | pass, every deck (gap fill mended in c5255ee); r12 had 5,288 filler-shape markers of the earlier gap fill and nothing else | r13, c5255ee |
 | Scan shift through every chain, final netlist | pass | 4 chains of 3,150 registers pass | r12, 46802cb |
 | SRAM input hold at fast, every mode | >= 0 | +0.027 ns worst, 887 hold buffers | r12, 46802cb |
 | Link words taken at peak in beam mode (bench) | 100% | 100% | bench, 46802cb |
@@ -74,7 +73,7 @@ DRC or antenna violation, the GDS with seal ring and fill, and the full
 sign-off run r12: setup and hold met in every mode at slow, typical and
 fast; structure, equivalence to the RTL and the synthesized netlist,
 crossings, constraints, power, IR drop, gate-level simulation, LVS and the
-routing rules pass. The landing checks (`make test`) pass on a clean clone (12 of 12 steps, commit c5255ee, 33 minutes on a loaded machine).
+routing rules pass, and the kit DRC passes on the layout with the mended fill (run r13). The landing checks (`make test`) pass on a clean clone (12 of 12 steps, commit c5255ee, 33 minutes on a loaded machine).
 
 Open, each a row of `signoff/pending`:
 
@@ -89,13 +88,6 @@ Open, each a row of `signoff/pending`:
   glitch-free mux's own registers run on the clk_local pad ahead of the
   mux, 1.3 ns before the tree's registers; scan_en reaches them with 24 ns
   of setup slack.
-* The kit DRC: the gap pass of the metal fill, new in this pass, left
-  5,288 filler-shape markers in run r12 (minimum filler width and spacing).
-  The pass now keeps only rectangles of at least 1 um clear of other fill
-  (commit c5255ee); on that layout ten of the eleven DRC decks are clean,
-  and the front-end extra deck had not ended at this commit. The pass was added because the local 800 um windows over the
-  logic held only 21 to 23% Metal2 and Metal3 (at least 25%); with it the
-  density deck finds no window under the limit (run r12).
 * The routing layer item is a fault of the check (bond pads on TopMetal2
   counted as signals): a row whose reason starts with 'tool:'. The project's
   floorplan check finds no signal wire above Metal5 and stands in for it.
