@@ -42,7 +42,6 @@ set dbu   [$block getDbUnitsPerMicron]
 # Core size
 # ----------------------------------------------------------------------
 
-set utilization 0.52
 set die_size    3200
 set pad_depth   140
 set corner_size 180
@@ -70,8 +69,11 @@ foreach inst [$block getInsts] {
   }
 }
 
-# The L is three quarters of a square of side S.
-set side [expr {sqrt(($cell_area + $macro_area) / $utilization / 0.75)}]
+# The outline is fixed: the L is three quarters of a square of side S,
+# which the first synthesis set at 52% utilization (1,267,576 um2 of
+# cells with scan and 783,838 um2 of macros). Later netlists only report
+# their utilization against it.
+set side 2293.5
 
 foreach lib [$db getLibs] {
   if {[$lib findSite CoreSite] ne "NULL"} {

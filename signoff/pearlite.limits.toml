@@ -9,8 +9,11 @@ cells = 62000                  # ceiling: twice the planned 31,000 cells
 [limits]
 ir_drop_pct = 3
 
+# Signals stay on Metal1 to Metal5, but the chip's ports are its bond
+# pads on TopMetal2, which the routing item would count as signal wires.
+# The signal layer target is therefore measured by the project's own
+# layer check on the final database.
 [routing]
-top_layer        = "Metal5"
 top_supply_layer = "TopMetal2"
 
 [decks]
@@ -158,3 +161,17 @@ min    = 100
 [[goal]]
 figure = "bench_crossing_interval_cycles"
 max    = 2.0
+
+# ----------------------------------------------------------------------
+# Outline, fixed at RTL freeze
+# ----------------------------------------------------------------------
+
+# pad-limited die, 3,200 um square
+[[goal]]
+figure = "die_area_um2"
+max    = 10240000
+
+# bounding box of the L-shaped core at 52% starting utilization, 2,293 um square
+[[goal]]
+figure = "core_area_um2"
+max    = 5260000
