@@ -50,12 +50,22 @@ Read sums                         Two stored counter reads add up to the
                                   expected value
 spi_miso                          Low while spi_cs_n is high, and outside the
                                   read data of a transaction
-tx_clk in reset                   High at the end of every rst_n pulse
+tx_clk in reset                   Low at the end of every rst_n pulse
+tx_clk start                      First rising edge of tx_clk at the sixth
+                                  rising edge of clk_local after rst_n rises
 Watchdog                          The run ends before its time limit
 ================================  ==============================================
 
 A run prints one line for each check it makes and ends with ``BENCH PASS``
 or ``BENCH FAIL``.
+
+The start of tx_clk follows from section 7.1 of the specification. The
+local reset synchronizer takes two rising edges of clk_local and the local
+enable two falling edges, so clk_core starts at the fourth rising edge. The
+core reset synchronizer takes two clk_core edges, and the divider toggles at
+the next one, the sixth. A release of rst_n within 0.05 ns of a clk_local
+edge fails the run, because the count would then depend on the order of
+events in the simulator.
 
 2 Reference model
 =================
@@ -83,7 +93,7 @@ reset or a counter clear in mid-traffic.
 ======
 
 The bench has twelve runs, listed in the next table. Together they take
-about 14 s of simulation on Verilator.
+about 16 s of simulation on Verilator (run mut-h1).
 
 =================  ===========================  =================================
 Plusargs           Mode                         Checks
@@ -122,16 +132,20 @@ Plusargs           Mode                         Checks
                                                 link peak within 9,000 core
                                                 cycles; every primitive;
                                                 LINK_LOST; STATUS; registers
-                                                read before and after
+                                                read before and after; the
+                                                traffic window's occupancy
+                                                and clk_core cycles printed
 +test=clockstop    beam, clk_beam stopped,      tx_clk stops with clk_beam;
-                   standalone, beam             words lost while clk_core
-                                                stands still (section 9);
+                   standalone, beam,            words lost while clk_core
+                   slow clk_beam, standalone    stands still (section 9);
                                                 CLOCK_SELECT written while
                                                 clk_core is stopped; tx_clk
                                                 resumes; registers kept; a
-                                                write and a read in the first
-                                                SPI transaction 100 ns after
-                                                rst_n rises
+                                                switch away from clk_beam
+                                                slowed to 143 ns (section
+                                                10); a write and a read in
+                                                the first SPI transaction
+                                                100 ns after rst_n rises
 +test=registers    standalone                   reset values, field widths,
                                                 read-only and unlisted
                                                 addresses, a cut transaction,
@@ -278,7 +292,38 @@ FIFO keeps 16 of them and the others are lost. After the switch to clk_local,
 LINK_WORDS must lie between 16 and 18, LINK_LOST between 26 and 28, and the
 two must add up to 44.
 
-10 Running
+10 Switch from a slow clk_beam
+==============================
+
+The clockstop run slows clk_beam to a period of 143 ns while clk_core runs
+from it, an edge every 14.3 cycles of clk_local. That clock has not stopped
+in the sense of section 6.2 of the specification, whose activity detector
+waits for 16 cycles without an edge, so the switch to clk_local must wait
+for the beam enable synchronizer. The bench writes CLOCK_SELECT = 0 so that
+the 32nd rising edge of spi_sck falls 10 ns after a falling edge of
+clk_beam. The beam enable then turns off at the second falling edge of
+clk_beam, 276 ns later, and up to that edge every rising edge of clk_beam
+is an edge of clk_core. A 7 MHz clk_beam is not an operating point of the
+board, and it stands in for a beam clock that pauses for less than 16
+cycles of clk_local. The checks on tx_clk are listed in the next table.
+
+================  ==========================================================
+Check             Rule
+================  ==========================================================
+Old clock edges   Every rising edge of clk_beam between the change of
+                  CLOCK_SELECT and the second falling edge after it gives a
+                  tx_clk edge at the same instant, and tx_clk has no other
+                  edge in that time
+Stop of clk_core  At most three periods of each clock from the last tx_clk
+                  edge from clk_beam to the first from clk_local
+================  ==========================================================
+
+STATUS[0] must then read 0 and the registers keep their values. clk_beam
+returns to its nominal period before the chip resets of the last phase. In
+run mut-h1 both rising edges reached tx_clk and clk_core stopped for
+94.3 ns.
+
+11 Running
 ==========
 
 The case files are rebuilt with ``python3 tests/cases/generate_cases.py``,
@@ -287,3 +332,104 @@ built with ``verilator --binary --timing`` from the design files of
 ``design.json``, the kit's standard-cell, I/O and SRAM models, and
 ``tb/pearlite_tb.sv``, and each run is started from the project root with
 its plusargs.
+
+12 Mutant survivors
+===================
+
+The sign-off draws 30 mutants over all modules and 20 more in control
+logic, and requires 26 and 14 of them to be caught. The last sign-off run
+before run mut-h1 (folder ``build/signoff/pearlite``, 26 December 2026)
+caught 26 of 30 and 19 of 20. Its survivors, as the tool reports them, are
+listed in the next table with the answer to each.
+
+=======  ======================================================================  ==========================
+Mutant   Change reported by the tool                                             Answer
+=======  ======================================================================  ==========================
+1        rtl/hit_fifo.sv:51: u_core.u_quadrant_2.u_hit_fifo.accept stuck at 1    equivalent (section 12.1)
+         in 'accept & (write_pointer == POINTER_WIDTH'(index))', in the logic
+         of u_core.u_quadrant_2.u_hit_fifo.g_entry[16].entry_enable
+2        rtl/synchronizer.sv:17:                                                 caught by +test=clockstop,
+         u_core.u_clock_unit.u_core_clock_mux.u_beam_activity_sync.stage2        old clock edges (section
+         stuck at 1                                                              10)
+20       rtl/ring_reader.sv:26: u_core.u_coincidence.sweep_read stuck at 1 in    equivalent (section 12.2)
+         'sweep_read | sweep_clear', in the logic of
+         u_core.u_quadrant_0.u_ring_reader.ram_enable
+29       rtl/reset_synchronizer.sv:15:                                           caught by every run (the
+         u_core.u_clock_unit.u_core_reset_sync.stage1 stuck at 1                 tool names +test=pairing),
+                                                                                 tx_clk start (section 1)
+105      rtl/hit_fifo.sv:51: u_core.u_quadrant_3.u_hit_fifo.accept stuck at 1    equivalent (section 12.1)
+(ctrl)   in 'accept & (write_pointer == POINTER_WIDTH'(index))', in the logic
+         of u_core.u_quadrant_3.u_hit_fifo.g_entry[19].entry_enable
+=======  ======================================================================  ==========================
+
+Mutant 2 holds the output of the stopped-beam detector's synchronizer at
+1, so the detector sees no edge of clk_beam and clears the beam enable 16
+cycles of clk_local after every switch to clk_local, whether clk_beam runs
+or not. At 118 MHz the beam enable has turned off long before, and the
+mutant's other effect, a switch to clk_beam up to about one clk_local cycle
+later, stays within the interface's limit of three cycles of each clock, so
+no earlier run could tell. With clk_beam at 143 ns the clear comes before
+the second falling edge of clk_beam, so a rising edge of clk_beam is
+missing on tx_clk and edges of clk_local appear before it.
+
+Mutant 29 drops the first stage of the core reset synchronizer, so the
+core leaves reset one clk_core cycle early and works correctly from then
+on. No earlier check timed the release. With the mutant, tx_clk starts at
+the fifth rising edge of clk_local instead of the sixth.
+
+The counts are compared in the next table. The same 50 mutants were drawn
+in both runs, because rtl/ is unchanged.
+
+==========================  ===========  =============  ==================
+Run                         All modules  Control logic  Survivors
+==========================  ===========  =============  ==================
+pearlite, 26 December 2026  26 of 30     19 of 20       1, 2, 20, 29, 105
+mut-h1, 26 December 2026    28 of 30     19 of 20       1, 20, 105
+==========================  ===========  =============  ==================
+
+Run mut-h1 was ``signoff run signoff/pearlite.toml --only
+lock,design,bench,mutants,coverage``. Every check it ran passed: the bench
+with 18 of 18 items, coverage at 100% of lines and 98.4% of branches, and
+the mutants at 93.3% and 95.0%. The three survivors that remain are
+equivalent, as shown below. The tool's proof did not decide them within
+its time limit, so it still counts them as missed.
+
+12.1 Hit FIFO entry enables
+---------------------------
+
+Mutants 1 and 105 load the hit FIFO entry at the write pointer in every
+cycle, and not only when a hit is pushed. That entry holds an unread hit
+only when the FIFO holds all 20 hits, which section 3.2 of the
+specification rules out. A quadrant takes at most one edge per core cycle,
+and each hit uses the incoming edge and one pending entry, so from an empty
+FIFO with at most 32 pending edges, n cycles push at most (n + 32) / 2
+hits. From the first push on, the FIFO gives a hit to the slew lookup in
+every first cycle of a pair, at least (n - 2) / 2 in n cycles. The FIFO
+therefore never holds more than 17 hits, and the extra loads fall on an
+entry that the next push overwrites before it is read. The only other
+reader of the entry is the slew SRAM's address register, which takes the
+FIFO head in every lookup turn. Without a pop the SRAM is not enabled, so
+its output does not change. No output can differ, and both mutants are
+equivalent.
+
+The burst of 32 leading and 32 trailing edges in the standalone run is the
+worst case of this bound. A probe of the FIFO count in a copy of the bench
+saw at most 16 hits there, and at most 13 in the workload run.
+
+12.2 Ring port B enable
+-----------------------
+
+Mutant 20 enables port B of quadrant 0's ring in every cycle, so the SRAM
+reads the last swept address whenever the sweep neither reads nor clears.
+Writes are unchanged and a read does not alter the memory. The read data
+reach the flag register only from a cycle that the sweep marked as a read,
+5 cycles after it (section 3.5 of the specification), and the transmit
+stage stores a primitive only from such a cycle. The extra reads reach no
+output, and the mutant is equivalent. The tool sets aside reads that no
+output uses when its analysis finishes, which it did not here.
+
+With mutant 1, 20 or 105 switched on, the primitive stream with its times
+and the spi_miso waveform of the workload, standalone, switch and resets
+(seed 2) runs were identical to those of the design without a mutant
+(simulated outside the sign-off, from a copy of the mutated design of the
+same draw).

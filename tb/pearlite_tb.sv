@@ -20,6 +20,11 @@ module pearlite_tb;
     localparam real SPI_HALF     = 50.0;
     localparam real CS_HOLD      = 50.0;
 
+    // Two rising edges of clk_local for the local reset synchronizer and two falling edges for
+    // the local enable, so clk_core starts at the fourth. Two clk_core edges for the core reset
+    // synchronizer, and the divider toggles at the next.
+    localparam int  TX_START_EDGES = 6;
+
     // control opcodes, as written by the case generator
     localparam int OP_END             = 0;
     localparam int OP_SPI_WRITE       = 1;
@@ -28,12 +33,15 @@ module pearlite_tb;
     localparam int OP_BEAM_CLOCK      = 4;
     localparam int OP_LOCAL_PERIOD    = 5;
     localparam int OP_TX_ACTIVITY     = 6;
+    localparam int OP_BEAM_PERIOD     = 7;
     localparam int OP_PHASE           = 8;
     localparam int OP_WINDOW_SCAN     = 9;
+    localparam int OP_SLOW_SWITCH     = 10;
     localparam int OP_FIGURE_ACCEPT   = 11;
     localparam int OP_FIGURE_INTERVAL = 12;
     localparam int OP_FIGURE_TIME     = 13;
     localparam int OP_SPI_PARTIAL     = 14;
+    localparam int OP_TRAFFIC_WINDOW  = 15;
     localparam int OP_WATCHDOG        = 16;
     localparam int OP_READ_SUM        = 17;
 
@@ -87,6 +95,7 @@ module pearlite_tb;
     string stem;
     int    seed;
     real   beam_period;
+    real   beam_nominal;
     real   local_period;
 
     logic [31:0]  link_memory    [LINK_DEPTH];
@@ -113,6 +122,7 @@ module pearlite_tb;
         else
             stem = test_name;
         void'($value$plusargs("period_ns=%f", beam_period));
+        beam_nominal = beam_period;
 
         for (int index = 0; index < LINK_DEPTH; index++)
             link_memory[index] = 32'hFFFF_FFFF;
@@ -177,6 +187,13 @@ module pearlite_tb;
             #(local_period / 2.0) clk_local = 1'b0;
         end
     end
+
+    real local_rise_time;
+
+    initial local_rise_time = -1.0;
+
+    always @(posedge clk_local)
+        local_rise_time = $realtime;
 
     longint rx_edge;
 
@@ -661,6 +678,9 @@ module pearlite_tb;
 
     // tx_clk must be held low while the core reset is asserted
     task automatic reset_pulse(input int low_ns);
+        real rise_time;
+        real next_local;
+        int  edges;
         rst_n = 1'b0;
         #(real'(low_ns) - 1.0);
         if (monitors_on) begin
@@ -673,6 +693,182 @@ module pearlite_tb;
         rst_n = 1'b1;
         monitors_on = 1'b1;
         capture = 1'b0;
+
+        // Count clk_local edges up to the first rising edge of tx_clk. A release on a clk_local
+        // edge would make the count depend on the order of events, so the case must avoid it.
+        rise_time = $realtime;
+        next_local = local_rise_time + local_period;
+        if (rise_time - local_rise_time < 0.05 || next_local - rise_time < 0.05) begin
+            fail("rst_n rose within 0.05 ns of a clk_local edge");
+            return;
+        end
+        edges = 0;
+        do begin
+            @(posedge clk_local);
+            edges++;
+            #1;
+        end while (tx_clk !== 1'b1 && edges < 4 * TX_START_EDGES && rst_n);
+        if (!rst_n)
+            return;
+        if (edges == TX_START_EDGES)
+            pass($sformatf("tx_clk starts at clk_local edge %0d after rst_n rises", edges));
+        else if (tx_clk === 1'b1)
+            fail($sformatf("tx_clk starts at clk_local edge %0d after rst_n rises, expected %0d", edges,
+                           TX_START_EDGES));
+        else
+            fail($sformatf("tx_clk not started %0d clk_local edges after rst_n rises", edges));
+    endtask
+
+    // ------------------------------------------------------------------
+    // Switch away from a slow clk_beam
+    // ------------------------------------------------------------------
+
+    // With clk_beam slowed to a rising edge every 14.3 cycles of clk_local, the stopped-clock
+    // detector must stay quiet. The beam enable then turns off only at the second falling edge of
+    // clk_beam after CLOCK_SELECT changes, and until then every rising edge of clk_beam is an
+    // edge of clk_core, which tx_clk shows. The write is placed so that CLOCK_SELECT changes
+    // 10 ns after a falling edge of clk_beam, which leaves the second falling edge almost two
+    // periods later.
+    localparam real SELECT_AFTER_FALL = 10.0;
+    localparam real SELECT_EDGE       = SPI_HALF + 62.0 * SPI_HALF;
+
+    bit  switch_watch;
+    real switch_beam_rises [$];
+    real switch_beam_falls [$];
+    real switch_tx_changes [$];
+
+    initial switch_watch = 1'b0;
+
+    always @(posedge clk_beam)
+        if (switch_watch)
+            switch_beam_rises.push_back($realtime);
+
+    always @(negedge clk_beam)
+        if (switch_watch)
+            switch_beam_falls.push_back($realtime);
+
+    always @(tx_clk)
+        if (switch_watch)
+            switch_tx_changes.push_back($realtime);
+
+    function automatic bit listed(real queue [$], real moment);
+        foreach (queue[index])
+            if (queue[index] > moment - 0.001 && queue[index] < moment + 0.001)
+                return 1'b1;
+        return 1'b0;
+    endfunction
+
+    task automatic slow_switch();
+        real         period;
+        real         delay;
+        real         select_time;
+        real         second_fall;
+        real         last_old;
+        real         first_new;
+        int          falls;
+        int          driven;
+        int          missed;
+        int          stray;
+        logic [15:0] value;
+        bit          fault;
+        period = beam_period;
+        @(negedge clk_beam);
+        delay = SELECT_AFTER_FALL - SELECT_EDGE;
+        delay = delay - period * $floor(delay / period);
+        #(delay);
+        select_time = $realtime + SELECT_EDGE;
+        switch_beam_rises.delete();
+        switch_beam_falls.delete();
+        switch_tx_changes.delete();
+        switch_watch = 1'b1;
+        spi_frame(1'b1, 7'h02, 16'h0000, 32, value, fault);
+        if (fault)
+            fail("spi_miso not low outside read data in a transaction to 02");
+        #(4.0 * period + 6.0 * local_period - ($realtime - select_time));
+        switch_watch = 1'b0;
+
+        // second falling edge of clk_beam after the change
+        falls = 0;
+        second_fall = -1.0;
+        foreach (switch_beam_falls[index]) begin
+            if (switch_beam_falls[index] > select_time) begin
+                falls++;
+                if (falls == 2) begin
+                    second_fall = switch_beam_falls[index];
+                    break;
+                end
+            end
+        end
+        if (second_fall < 0.0) begin
+            fail("slow clk_beam: no second falling edge after the switch");
+            return;
+        end
+
+        // edges of clk_core up to that falling edge come from clk_beam alone
+        driven = 0;
+        missed = 0;
+        stray = 0;
+        foreach (switch_beam_rises[index]) begin
+            if (switch_beam_rises[index] > select_time && switch_beam_rises[index] < second_fall) begin
+                if (listed(switch_tx_changes, switch_beam_rises[index]))
+                    driven++;
+                else
+                    missed++;
+            end
+        end
+        last_old = -1.0;
+        first_new = -1.0;
+        foreach (switch_tx_changes[index]) begin
+            if (switch_tx_changes[index] < second_fall) begin
+                last_old = switch_tx_changes[index];
+                if (switch_tx_changes[index] > select_time
+                    && !listed(switch_beam_rises, switch_tx_changes[index]))
+                    stray++;
+            end else if (first_new < 0.0) begin
+                first_new = switch_tx_changes[index];
+            end
+        end
+        if (missed == 0 && stray == 0 && driven > 0)
+            pass($sformatf("slow clk_beam (%0.1f ns): %0d rising edges reach tx_clk %s", period, driven,
+                           "up to its second falling edge after the switch"));
+        else
+            fail($sformatf("slow clk_beam (%0.1f ns): %0d rising edges missing on tx_clk and %0d other %s %s",
+                           period, missed, stray, "tx_clk edges before its second falling edge",
+                           "after the switch"));
+
+        // stop of clk_core within three cycles of each clock
+        if (last_old < 0.0 || first_new < 0.0)
+            fail("slow clk_beam: tx_clk edges around the switch not seen");
+        else if (first_new - last_old <= 3.0 * (period + local_period))
+            pass($sformatf("switch from slow clk_beam: clk_core stops for %0.1f ns", first_new - last_old));
+        else
+            fail($sformatf("switch from slow clk_beam: clk_core stops for %0.1f ns, more than %0.1f ns",
+                           first_new - last_old, 3.0 * (period + local_period)));
+    endtask
+
+    // ------------------------------------------------------------------
+    // Traffic window
+    // ------------------------------------------------------------------
+
+    longint window_words;
+    longint window_rx_edge;
+    int     window_tx_edges;
+
+    task automatic traffic_window(input bit closing);
+        longint words;
+        longint cycles;
+        int     core_cycles;
+        if (!closing) begin
+            window_words = words_sent;
+            window_rx_edge = rx_edge;
+            window_tx_edges = tx_edges;
+            return;
+        end
+        words = words_sent - window_words;
+        cycles = rx_edge - window_rx_edge;
+        core_cycles = 2 * (tx_edges - window_tx_edges);
+        $display("traffic window: %0d words in %0d rx_clk cycles (%0.1f%% of link peak), %0d clk_core cycles",
+                 words, cycles, 100.0 * real'(words) / real'(cycles), core_cycles);
     endtask
 
     real watchdog_limit;
@@ -745,6 +941,18 @@ module pearlite_tb;
                 OP_LOCAL_PERIOD: begin
                     local_period = real'(a) / 1000.0;
                     $display("%t clk_local period %0.3f ns", $realtime, local_period);
+                end
+                OP_BEAM_PERIOD: begin
+                    beam_period = ({a, b} == 32'd0) ? beam_nominal : real'({a, b}) / 1000.0;
+                    $display("%t clk_beam period %0.3f ns", $realtime, beam_period);
+                end
+                OP_SLOW_SWITCH: begin
+                    if (spi_busy)
+                        fail($sformatf("command %0d: SPI transaction while another one runs", index));
+                    slow_switch();
+                end
+                OP_TRAFFIC_WINDOW: begin
+                    traffic_window(a[0]);
                 end
                 OP_TX_ACTIVITY: begin
                     fork

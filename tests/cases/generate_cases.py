@@ -38,12 +38,15 @@ RESET         = 3
 BEAM_CLOCK    = 4
 LOCAL_PERIOD  = 5
 TX_ACTIVITY   = 6
+BEAM_PERIOD   = 7
 PHASE         = 8
 WINDOW_SCAN   = 9
+SLOW_SWITCH   = 10
 FIGURE_ACCEPT = 11
 FIGURE_INTERVAL = 12
 FIGURE_TIME   = 13
 SPI_PARTIAL   = 14
+TRAFFIC_WINDOW = 15
 WATCHDOG      = 16
 READ_SUM      = 17
 
@@ -744,6 +747,9 @@ def case_switch():
     start = rx_cycle_after(case.cursor + 200)
     segment = 2500
     end = traffic.run(start, start + segment * 3, occupancy=0.8)
+    # the bench drives a word 9 ns before the rx_clk edge that takes it
+    case.command(rx_time(start) - 9.5, TRAFFIC_WINDOW, a=0)
+    case.command(rx_time(end) - 9.5, TRAFFIC_WINDOW, a=1)
     for value, index in ((0, 1), (1, 2)):
         case.phase(index)
         case.write(CLOCK_SELECT, value, start=rx_time(start + segment * index) - 1000)
@@ -814,8 +820,13 @@ def case_clockstop():
     case.check_registers()
     case.checkpoint(SUMMARY_COUNTERS)
 
-    # first SPI transaction 100 ns after rst_n rises: a write, then a read
+    # clk_beam slowed to a rising edge every 14.3 clk_local cycles has not stopped, so the switch
+    # away from it must wait for the beam enable and not for the stopped-clock detector
     case.phase(4)
+    slow_switch(case)
+
+    # first SPI transaction 100 ns after rst_n rises: a write, then a read
+    case.phase(5)
     case.reset()
     case.write(MULTIPLICITY_THRESHOLD, 0x5A)
     case.read(MULTIPLICITY_THRESHOLD, 0x5A)
@@ -826,6 +837,27 @@ def case_clockstop():
     case.read(STATUS, 0x2, mask=0x3)
     set_watchdog(case)
     return case
+
+
+SLOW_BEAM_PERIOD = 143.0
+
+
+def slow_switch(case):
+    """The bench places the write of CLOCK_SELECT against clk_beam itself and checks tx_clk."""
+    period_ps = int(SLOW_BEAM_PERIOD * 1000)
+    case.command(case.cursor, BEAM_PERIOD, a=period_ps >> 16, b=period_ps & 0xFFFF)
+    case.wait(2000)
+    start = case.take_slot(length=SLOW_BEAM_PERIOD + SPI_SLOT + 4 * SLOW_BEAM_PERIOD + 100)
+    case.command(start, SLOW_SWITCH)
+    end = start + SLOW_BEAM_PERIOD + SPI_WRITE_END
+    case.at(end, lambda: (case.model.advance(end),
+                          case.model.clock.select(end + 4 * SLOW_BEAM_PERIOD, False)))
+    case.registers[CLOCK_SELECT] = 0
+    case.beam = False
+    case.read(STATUS, 0, mask=0x1)
+    case.command(case.cursor, BEAM_PERIOD, a=0, b=0)
+    case.wait(500)
+    case.check_registers()
 
 
 def case_registers():
