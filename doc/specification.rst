@@ -333,25 +333,31 @@ matters because the clock pads fall slowly (0.68 to 1.4 ns, against 0.13 to
 0.37 ns rising), which shortens the low phase in which a falling-edge enable
 must settle.
 
+The multiplexer's own registers (the enable synchronizers, the activity
+detectors and the reset synchronizers of each side) are clocked from the
+clock pads ahead of the gating cells, because they cannot hang on the tree
+that they gate. They are therefore clocked about 1.3 ns before the
+registers behind the clk_core tree. In shift mode their only port path is
+scan_en into the scan enable of those that are on a chain, with about
+24 ns of setup slack, and the sign-off configuration lists them as
+registers clocked apart for pin timing.
+
 6.3 Transmit clock
 ------------------
 
 A register toggled by clk_core, cleared to 0 by the core reset, divides it
 by 2. Its output passes the buffer u_tx_div_buffer, where tx_clk_div is
 defined, and the scan clock multiplexer u_tx_scan_mux into the transmit
-tree. At the tree root the inverter u_tx_clock_inverter drives the tx_clk
-pad, so tx_clk is tx_clk_div inverted. It stays high during the core reset,
-and the transmit registers change their outputs at its falling edge.
+tree. At the tree root the buffer u_tx_clock_buffer drives the tx_clk pad,
+so tx_clk follows tx_clk_div and is held low during the core reset. The
+transmit registers change their outputs after a rising edge, and the board
+samples them at the next rising edge of tx_clk.
 
-The board samples at the rising edge of tx_clk, half a period after the
-data change. The output delay of 45% of the period (7.627 ns in beam mode,
-9.0 ns in standalone mode) leaves 5% of the period, 0.85 ns and 1.0 ns, for
-the difference between the data and clock paths from the tree root to
-their pads. With 0.25 ns of uncertainty, 0.60 ns remain in beam mode. The
-output pad takes about 4 ns into 10 pF at the slow corner, and the 5%
-derate applied late to the data pad and early to the clock pad costs about
-0.4 ns of this margin, which makes the transmit bus the tightest port
-budget (estimate).
+The output delay is 45% of the tx_clk period for setup (7.627 ns in beam
+mode, 9.0 ns in standalone mode) and 0.8 ns for hold. The output pad takes
+about 4 ns into 10 pF at the slow corner (estimate), and the 5% derate,
+applied late to the data pad and early to the clock pad, costs about
+0.4 ns of the budget.
 
 6.4 Scan shift
 --------------
@@ -500,10 +506,15 @@ its scan cell's area, plus the macro area, over the area of the L.
    \qquad
    S = \sqrt{\frac{4 (A_{cells} + A_{macros})}{3 U}}
 
-With 0.83 mm2 of cells, 0.784 mm2 of macros and U = 52%, S is 2,034 um,
-which is rounded up to about 2,050 um (an L of 3.15 mm2). S is set from the
-first synthesis. The box leaves (2,560 - 2,050) / 2 = 255 um on each side
-for the core ring and the pad connections.
+The plan took 0.83 mm2 of cells, which gave S of about 2,050 um. The
+first synthesis at CROSS_DEPTH 6 (run r01) gave 1.268 mm2 of cells with
+scan and 0.784 mm2 of macros, so at U = 52% S is 2,293.5 um. The outline
+was fixed at that value at RTL freeze: a bounding box of 2,293.44 x
+2,290.68 um once rounded to the placement grid (5.25 mm2, against the
+limit of 5.26 mm2), an L of 3.94 mm2, and a die of 3,200 x 3,200 um
+(10.24 mm2). Later netlists report their utilization against this
+outline. The box leaves (2,560 - 2,293) / 2 = 133 um on each side for
+the core ring and the pad connections.
 
 8.4 Macros
 ----------

@@ -88,6 +88,15 @@ name      = ["spi_miso"]
 modes     = ["shift"]
 output_ns = [0.0, 5.0]
 
+# The glitch-free mux's own registers (enable synchronizers, activity
+# detectors, reset synchronizers) run on the source clock pads ahead of
+# the mux that they steer, so they are clocked some 1.3 ns before the
+# registers behind the tree. In shift mode their one port path is scan_en
+# into SCE, with about 24 ns of setup slack.
+[[timing.offset]]
+name   = ["u_core.u_clock_unit.u_core_clock_mux.*"]
+reason = "glitch-free mux registers clocked from the source clock pads ahead of the mux, by design; their only port path in shift mode is scan_en into SCE"
+
 [[timing.macro_pin]]
 name   = ["u_pad_tx_clk/pad", "u_pad_tx_valid/pad", "u_pad_spi_miso/pad", "g_pad_tx_data*/pad", "g_pad_scan_out*/pad"]
 reason = "the board load of 10 pF lies above the pad's 2.6 pF Liberty limit and within its delay tables"
