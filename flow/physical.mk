@@ -16,8 +16,16 @@ LOGS = $(BUILD)/logs
 run_stage = mkdir -p $(LOGS) && $(OPENROAD) -no_init -no_splash -threads 4 \
 	-exit -log $(LOGS)/$(1).log $(FLOW_DIR)/$(2)
 
-.PHONY: floorplan place check_tm2 check_floorplan check_cases placement_image
-.PHONY: route eco finish gds handoff
+.PHONY: floorplan place check_tm2 check_floorplan check_signal_layers check_cases placement_image
+.PHONY: route eco finish gds
+
+# Tool versions and kit views of the OpenROAD stages. Each stage pins its
+# thread count, so THREADS is left out of the keys.
+$(KEYS)/openroad.tool: FORCE
+	@mkdir -p $(@D)
+	@tmp=$@.$$$$; { $(OPENROAD) -version && echo "$(PLATFORM_DIR) $(SRAM_DIR)"; } > $$tmp \
+		|| { rm -f $$tmp; exit 1; }; \
+	$(update_key)
 
 # ----------------------------------------------------------------------
 # Floorplan and power grid
@@ -25,13 +33,18 @@ run_stage = mkdir -p $(LOGS) && $(OPENROAD) -no_init -no_splash -threads 4 \
 
 floorplan: $(BUILD)/2_3_pdn.odb
 
-$(BUILD)/2_1_floorplan.odb: $(BUILD)/1_synth.v flow/floorplan.tcl flow/pin_order.txt flow/liberty.tcl
+STAGE_INPUTS = flow/liberty.tcl $(KEYS)/openroad.tool
+
+$(KEYS)/2_1_floorplan.key: $(BUILD)/1_synth.v flow/floorplan.tcl flow/pin_order.txt $(STAGE_INPUTS)
+$(BUILD)/2_1_floorplan.odb: $(KEYS)/2_1_floorplan.key
 	$(call run_stage,2_1_floorplan,floorplan.tcl)
 
-$(BUILD)/2_2_scan.odb: $(BUILD)/2_1_floorplan.odb flow/scan_replace.tcl
+$(KEYS)/2_2_scan.key: $(BUILD)/2_1_floorplan.odb flow/scan_replace.tcl $(STAGE_INPUTS)
+$(BUILD)/2_2_scan.odb: $(KEYS)/2_2_scan.key
 	$(call run_stage,2_2_scan,scan_replace.tcl)
 
-$(BUILD)/2_3_pdn.odb: $(BUILD)/2_2_scan.odb flow/pdn.tcl
+$(KEYS)/2_3_pdn.key: $(BUILD)/2_2_scan.odb flow/pdn.tcl $(STAGE_INPUTS)
+$(BUILD)/2_3_pdn.odb: $(KEYS)/2_3_pdn.key
 	$(call run_stage,2_3_pdn,pdn.tcl)
 
 check_tm2: $(BUILD)/2_3_pdn.odb
@@ -43,11 +56,22 @@ check_tm2: $(BUILD)/2_3_pdn.odb
 
 place: $(BUILD)/3_place.odb
 
-$(BUILD)/3_place.odb: $(BUILD)/2_3_pdn.odb flow/place.tcl
+BEAM_SDC = sdc/beam.sdc sdc/functional.tcl sdc/environment.tcl
+
+$(KEYS)/3_place.key: $(BUILD)/2_3_pdn.odb flow/place.tcl $(BEAM_SDC) $(STAGE_INPUTS)
+$(BUILD)/3_place.odb: $(KEYS)/3_place.key
 	$(call run_stage,3_place,place.tcl)
 
 check_floorplan: $(BUILD)/3_place.odb
 	$(PYTHON_ODB) scripts/check_floorplan.py --pin-order flow/pin_order.txt $<
+
+# Signals stay on Metal1 to Metal5. A placed database, which has no signal
+# wires yet, is checked with LAYER_FLAGS empty: its ports and pins alone.
+LAYER_DB    ?= $(BUILD)/6_final.odb
+LAYER_FLAGS ?= --routed
+
+check_signal_layers: $(LAYER_DB)
+	$(PYTHON_ODB) scripts/check_signal_layers.py $(LAYER_FLAGS) $(LAYER_DB)
 
 # The picture for the documents is drawn without a display.
 placement_image: $(BUILD)/3_place.odb
@@ -59,24 +83,28 @@ placement_image: $(BUILD)/3_place.odb
 # Routing
 # ----------------------------------------------------------------------
 
-# The two hooks take the timing repair scripts at global route and after
-# detailed route.
+# The route stage repairs twice in its own session: electrical misses
+# at global route, and setup, hold and electrical misses on the extracted
+# detailed route (the ECO), whose nets are then routed again. The ECO
+# stays in the routing session, because a detailed route started in a new
+# session took every routed net for a new one (run r11).
 CTS_DB           ?= $(BUILD)/4_3_repair.odb
-GRT_REPAIR_TCL   ?=
-ROUTE_REPAIR_TCL ?=
+GRT_REPAIR_TCL   ?= $(FLOW_DIR)/grt_repair.tcl
+ROUTE_REPAIR_TCL ?= $(FLOW_DIR)/route_eco.tcl
 
 export CTS_DB GRT_REPAIR_TCL ROUTE_REPAIR_TCL
 
+ROUTE_INPUTS = $(CTS_DB) flow/route.tcl flow/grt_repair.tcl flow/route_eco.tcl flow/extract.tcl \
+               $(wildcard sdc/*)
+
 route: $(BUILD)/5_2_route.odb
-
-$(BUILD)/5_1_grt.odb $(BUILD)/5_2_route.odb &: $(CTS_DB) flow/route.tcl $(wildcard sdc/*)
-	$(call run_stage,5_route,route.tcl)
-
-# The last setup and electrical repair, on the extracted routed database
 eco: $(BUILD)/5_3_eco.odb
 
-$(BUILD)/5_3_eco.odb: $(BUILD)/5_2_route.odb flow/eco.tcl flow/extract.tcl sdc/beam.sdc sdc/functional.tcl sdc/environment.tcl
-	export ECO_LOG=$(abspath $(LOGS))/5_3_eco.log && $(call run_stage,5_3_eco,eco.tcl)
+KEY_OUTPUTS_5_route = $(BUILD)/5_1_grt.odb $(BUILD)/5_2_route.odb $(BUILD)/5_3_eco.odb
+
+$(KEYS)/5_route.key: $(ROUTE_INPUTS) $(KEYS)/openroad.tool
+$(BUILD)/5_1_grt.odb $(BUILD)/5_2_route.odb $(BUILD)/5_3_eco.odb &: $(KEYS)/5_route.key
+	export ROUTE_LOG=$(abspath $(LOGS))/5_route.log && $(call run_stage,5_route,route.tcl)
 
 # ----------------------------------------------------------------------
 # Final database and layout picture
@@ -84,7 +112,10 @@ $(BUILD)/5_3_eco.odb: $(BUILD)/5_2_route.odb flow/eco.tcl flow/extract.tcl sdc/b
 
 finish: $(BUILD)/6_final.odb
 
-$(BUILD)/6_final.odb $(BUILD)/6_final.def $(BUILD)/6_final.v &: $(BUILD)/5_3_eco.odb flow/finish.tcl
+KEY_OUTPUTS_6_finish = $(BUILD)/6_final.odb $(BUILD)/6_final.def $(BUILD)/6_final.v
+
+$(KEYS)/6_finish.key: $(BUILD)/5_3_eco.odb flow/finish.tcl $(STAGE_INPUTS)
+$(BUILD)/6_final.odb $(BUILD)/6_final.def $(BUILD)/6_final.v &: $(KEYS)/6_finish.key
 	mkdir -p doc/images
 	export QT_QPA_PLATFORM=offscreen IMAGE_DIR=$(CURDIR)/doc/images && \
 	$(call run_stage,6_finish,finish.tcl)
@@ -108,12 +139,21 @@ STREAM_GDS  = $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(PLATFORM_DIR)/gds/sg13g2_
 
 gds: $(BUILD)/6_final.gds
 
-$(BUILD)/6_final.gds: $(BUILD)/6_final.def flow/stream.py flow/fill.py
+$(KEYS)/klayout.tool: FORCE
+	@mkdir -p $(@D)
+	@tmp=$@.$$$$; { $(KLAYOUT) -v && echo "$(PLATFORM_DIR) $(SRAM_DIR) $(KIT_KLAYOUT)"; } > $$tmp \
+		|| { rm -f $$tmp; exit 1; }; \
+	$(update_key)
+
+KEY_OUTPUTS_6_gds = $(BUILD)/6_final.gds
+
+$(KEYS)/6_gds.key: $(BUILD)/6_final.def flow/stream.py flow/fill.py $(KEYS)/klayout.tool
+$(BUILD)/6_final.gds: $(KEYS)/6_gds.key
 	mkdir -p $(LOGS)
-	$(KLAYOUT) -zz -r $(FLOW_DIR)/stream.py -rd tech=$(PLATFORM_DIR)/sg13g2.lyt -rd def_file=$< \
+	$(KLAYOUT) -zz -r $(FLOW_DIR)/stream.py -rd tech=$(PLATFORM_DIR)/sg13g2.lyt -rd def_file=$(BUILD)/6_final.def \
 		-rd lef_files="$(STREAM_LEFS)" -rd gds_files="$(STREAM_GDS)" -rd top=pearlite \
 		-rd output=$(BUILD)/6_stream.gds > $(LOGS)/6_stream.log 2>&1
-	set -- $$(awk '/^UNITS/ {units = $$4} /^DIEAREA/ {print ($$7 - $$3) / units, ($$8 - $$4) / units}' $<) && \
+	set -- $$(awk '/^UNITS/ {units = $$4} /^DIEAREA/ {print ($$7 - $$3) / units, ($$8 - $$4) / units}' $(BUILD)/6_final.def) && \
 	PDK=ihp-sg13g2 KLAYOUT_PATH=$(KIT_KLAYOUT) $(KLAYOUT) -n sg13g2 -zz \
 		-r $(KIT_KLAYOUT)/tech/scripts/sealring.py -rd width=$$1 -rd height=$$2 \
 		-rd input=$(BUILD)/6_stream.gds -rd output=$(BUILD)/6_seal.gds > $(LOGS)/6_seal.log 2>&1
@@ -122,20 +162,21 @@ $(BUILD)/6_final.gds: $(BUILD)/6_final.def flow/stream.py flow/fill.py
 	grep '^Density' $(LOGS)/6_fill.log
 
 # ----------------------------------------------------------------------
-# Hand-off views
+# Macro inputs
 # ----------------------------------------------------------------------
 
-HANDOFF = $(BUILD)/handoff
+# Slew and load margin of every net into an SRAM or pad input, in beam
+# mode at the slow corner with maximum RC. A report, beside sign-off's
+# electrical check.
+MACRO_DB   ?= $(BUILD)/6_final.odb
+MACRO_SPEF ?= $(BUILD)/eco/slow.spef
 
-handoff: $(BUILD)/6_final.gds $(BUILD)/6_final.odb
-	mkdir -p $(HANDOFF)/sdc
-	for corner in slow typ fast; do \
-		export HANDOFF_CORNER=$$corner && $(call run_stage,handoff_$$corner,handoff.tcl) || exit 1; \
-	done
-	cp $(BUILD)/6_final.gds $(HANDOFF)/pearlite.gds
-	cp $(BUILD)/6_final.v $(HANDOFF)/pearlite.v
-	cp $(SDC_DIR)/beam.sdc $(SDC_DIR)/standalone.sdc $(SDC_DIR)/shift.sdc \
-		$(SDC_DIR)/functional.tcl $(SDC_DIR)/environment.tcl $(HANDOFF)/sdc/
+.PHONY: report_macro_inputs
+
+report_macro_inputs: $(MACRO_DB)
+	mkdir -p $(BUILD)/reports
+	MACRO_DB=$(MACRO_DB) MACRO_SPEF=$(MACRO_SPEF) MACRO_REPORT=$(abspath $(BUILD))/reports/macro_inputs.rpt \
+		$(OPENROAD) -no_init -no_splash -threads 2 -exit scripts/macro_input_report.tcl
 
 # ----------------------------------------------------------------------
 # Checks on known bad inputs
@@ -156,6 +197,12 @@ check_cases: $(BUILD)/3_place.odb
 	if $(PYTHON_ODB) scripts/check_floorplan.py --pin-order flow/pin_order.txt \
 		$(CASES)/floorplan_rotated_macro.odb > $(CASES)/floorplan_rotated_macro.log 2>&1; then exit 1; fi
 	grep '^FAIL  macro orientation.*R90' $(CASES)/floorplan_rotated_macro.log
+	CASE_OUT=$(CASES)/signal_layer_topmetal.odb $(PYTHON_ODB) tests/cases/signal_layer_topmetal.py \
+		> $(CASES)/signal_layer_topmetal.build.log
+	if $(PYTHON_ODB) scripts/check_signal_layers.py --routed $(CASES)/signal_layer_topmetal.odb \
+		> $(CASES)/signal_layer_topmetal.log 2>&1; then exit 1; fi
+	grep "^FAIL  net $$(sed -n 's/^Net \([^:]*\):.*/\1/p' $(CASES)/signal_layer_topmetal.build.log): wire on TopMetal1" \
+		$(CASES)/signal_layer_topmetal.log
 
 # ----------------------------------------------------------------------
 # Scan chains and clock trees
@@ -168,12 +215,17 @@ export SDC_DIR
 
 scan: $(BUILD)/4_1_scan.odb
 
-$(BUILD)/4_1_scan.odb: $(BUILD)/3_place.odb flow/scan_stitch.tcl sdc/shift.sdc
+KEY_OUTPUTS_4_1_scan = $(BUILD)/4_1_scan.odb $(BUILD)/scan_chains.txt
+
+$(KEYS)/4_1_scan.key: $(BUILD)/3_place.odb flow/scan_stitch.tcl sdc/shift.sdc sdc/environment.tcl \
+                      $(STAGE_INPUTS)
+$(BUILD)/4_1_scan.odb $(BUILD)/scan_chains.txt &: $(KEYS)/4_1_scan.key
 	$(call run_stage,4_1_scan,scan_stitch.tcl)
 
 cts: $(BUILD)/4_3_repair.odb
 
-$(BUILD)/4_2_cts.odb: $(BUILD)/4_1_scan.odb flow/cts.tcl flow/clock_trunk.tcl sdc/beam.sdc sdc/functional.tcl sdc/environment.tcl
+$(KEYS)/4_2_cts.key: $(BUILD)/4_1_scan.odb flow/cts.tcl flow/clock_trunk.tcl $(BEAM_SDC) $(STAGE_INPUTS)
+$(BUILD)/4_2_cts.odb: $(KEYS)/4_2_cts.key
 	$(call run_stage,4_2_cts,cts.tcl)
 
 # Timing is repaired one mode and one corner a session, setup at slow and
@@ -185,7 +237,8 @@ repair_stage = mkdir -p $(LOGS) && REPAIR_MODE=$(1) REPAIR_CORNER=$(2) REPAIR_IN
 
 REPAIR_SDC = sdc/beam.sdc sdc/standalone.sdc sdc/shift.sdc sdc/functional.tcl sdc/environment.tcl
 
-$(BUILD)/4_3_repair.odb: $(BUILD)/4_2_cts.odb flow/timing_repair.tcl $(REPAIR_SDC)
+$(KEYS)/4_3_repair.key: $(BUILD)/4_2_cts.odb flow/timing_repair.tcl $(REPAIR_SDC) $(KEYS)/openroad.tool
+$(BUILD)/4_3_repair.odb: $(KEYS)/4_3_repair.key
 	$(call repair_stage,beam,slow,4_2_cts.odb,4_3_1_beam_slow.odb)
 	$(call repair_stage,beam,fast,4_3_1_beam_slow.odb,4_3_2_beam_fast.odb)
 	$(call repair_stage,standalone,slow,4_3_2_beam_fast.odb,4_3_3_standalone_slow.odb)

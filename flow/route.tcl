@@ -116,29 +116,39 @@ while {[check_antennas] > 0 && $round < 2} {
 }
 check_antennas -report_file $reports/5_2_antenna.rpt
 
-# Timing repair after detailed route
-# The hook reads its own parasitics and must leave the design routed.
-if {[info exists ::env(ROUTE_REPAIR_TCL)] && $::env(ROUTE_REPAIR_TCL) ne ""} {
-  source $::env(ROUTE_REPAIR_TCL)
-}
-
 # ----------------------------------------------------------------------
 # Results
 # ----------------------------------------------------------------------
 
-set violations 0
-if {[file exists $drc_report]} {
-  set report_file [open $drc_report]
-  foreach line [split [read $report_file] "\n"] {
-    if {[string match "violation type:*" [string trim $line]]} {
-      incr violations
+proc count_drc {drc_report} {
+  set violations 0
+  if {[file exists $drc_report]} {
+    set report_file [open $drc_report]
+    foreach line [split [read $report_file] "\n"] {
+      if {[string match "violation type:*" [string trim $line]]} {
+        incr violations
+      }
     }
+    close $report_file
   }
-  close $report_file
+  return $violations
 }
-puts "Routed DRC violations: $violations"
 
+puts "Routed DRC violations: [count_drc $drc_report]"
 report_wire_length -detailed_route -summary
 report_design_area
-
 write_db $build/5_2_route.odb
+
+# ----------------------------------------------------------------------
+# ECO
+# ----------------------------------------------------------------------
+
+# The ECO must run in this session: a detailed route started in a new
+# session on the routed database took every net for a new one and ended
+# its first pass with 662,551 violations (run r11), where a second
+# detailed route in the routing session kept the first route.
+if {[info exists ::env(ROUTE_REPAIR_TCL)] && $::env(ROUTE_REPAIR_TCL) ne ""} {
+  source $::env(ROUTE_REPAIR_TCL)
+} else {
+  file copy -force $build/5_2_route.odb $build/5_3_eco.odb
+}

@@ -9,17 +9,30 @@ ORFS_MAKE    = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 
 # Synthesis reads the beam constraints alone.
 SYNTH_INPUTS = $(wildcard rtl/*.sv) sdc/beam.sdc sdc/functional.tcl sdc/environment.tcl \
-               flow/config.mk flow/orfs.sdc flow/synth.mk
+               flow/config.mk flow/orfs.sdc
 
 .PHONY: synth clean-synth
 
 synth: $(BUILD)/1_synth.v
 
-# ABC writes its scratch files under TMPDIR, which must be a local folder.
-$(BUILD)/1_synth.v: $(SYNTH_INPUTS)
+# Tool versions
+$(KEYS)/yosys.tool: FORCE
+	@mkdir -p $(@D)
+	@tmp=$@.$$$$; { yosys -V && echo "ORFS $(FLOW_HOME)"; } > $$tmp || { rm -f $$tmp; exit 1; }; \
+	$(update_key)
+
+KEY_OUTPUTS_1_synth = $(BUILD)/1_synth.v
+
+$(KEYS)/1_synth.key: $(SYNTH_INPUTS) $(KEYS)/yosys.tool
+
+# ORFS judges its results by date, which a new checkout renews, so they
+# are cleared to make it synthesize whenever the key has changed. ABC
+# writes its scratch files under TMPDIR, which must be a local folder.
+$(BUILD)/1_synth.v: $(KEYS)/1_synth.key
 	mkdir -p $(ORFS_WORK)
+	$(ORFS_MAKE) clean_synth
 	TMPDIR=/tmp $(ORFS_MAKE) synth
-	cmp -s $(ORFS_RESULTS)/1_2_yosys.v $@ || cp $(ORFS_RESULTS)/1_2_yosys.v $@
+	cp $(ORFS_RESULTS)/1_2_yosys.v $@
 
 clean-synth:
 	$(ORFS_MAKE) clean_synth

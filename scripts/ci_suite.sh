@@ -8,27 +8,42 @@ cd "$(dirname "$0")/.."
 BUILD=${BUILD:-build/pearlite}
 THREADS=${THREADS:-8}
 LOGS=build/ci
+export BUILD THREADS
+
+# The function run takes half the threads, because it runs beside the
+# flow stages, which pin four threads each.
+JOBS=$((THREADS / 2 > 0 ? THREADS / 2 : 1))
+
 mkdir -p "$LOGS"
+rm -f "$LOGS"/*.status
+suite_start=$SECONDS
 
-passed=0
-failed=0
-failures=""
+# Steps in the order of the summary
+STEPS="function reset_x reset_x_cases synth floorplan place scan early floorplan_targets
+       signal_layers check_cases scan_shift scan_shift_cases"
 
-# One step: name, then the command
+# One step: name, then the command. Steps run in lanes side by side, so
+# each leaves its result in a status file for the summary.
 step() {
     local name=$1
     shift
     local start=$SECONDS
     echo "=== $name"
     if "$@" >"$LOGS/$name.log" 2>&1; then
-        passed=$((passed + 1))
-        echo "PASS $name ($((SECONDS - start)) s)"
+        echo "PASS $name ($((SECONDS - start)) s)" | tee "$LOGS/$name.status"
     else
-        failed=$((failed + 1))
-        failures="$failures $name"
-        echo "FAIL $name ($((SECONDS - start)) s)"
-        tail -n 40 "$LOGS/$name.log"
+        echo "FAIL $name ($((SECONDS - start)) s)" | tee "$LOGS/$name.status"
+        return 1
     fi
+}
+
+# A step that cannot run for want of its input fails
+blocked() {
+    local name
+    for name in "$@"; do
+        echo "not run: the flow stopped before it" >"$LOGS/$name.log"
+        echo "FAIL $name (not run, the flow stopped)" | tee "$LOGS/$name.status"
+    done
 }
 
 # Signoff verdict must be PASS, OPEN or PARTIAL
@@ -42,27 +57,75 @@ signoff_step() {
     tail -n 1 "$transcript" | grep -Eq 'SIGNOFF (PASS|OPEN|PARTIAL)'
 }
 
-# Function: lock, design, bench, mutants, coverage
-step function signoff_step build/signoff/ci-function -j "$THREADS" --only lock,design,bench,mutants,coverage
+# ----------------------------------------------------------------------
+# Lanes
+# ----------------------------------------------------------------------
 
-# Flow through placement and scan stitching
-step synth      make synth
-step floorplan  make floorplan
-step place      make place
-step scan       make scan
+# Function and the four-state reset check need no flow, so they run
+# beside it: lock, design, bench, mutants and coverage first.
+function_lane() {
+    step function signoff_step build/signoff/ci-function -j "$JOBS" \
+        --only lock,design,bench,mutants,coverage
+    step reset_x       make check_reset_x
+    step reset_x_cases make check_reset_x_cases
+}
 
-# Constraints on the placed and stitched database
-step early signoff_step build/signoff/ci-early -j "$THREADS" --early "$BUILD/4_1_scan.odb"
+# Flow through placement and scan stitching. The checks of the placed
+# database run beside scan stitching, and those of the stitched database
+# in two lanes after it. The stages are keyed, so a later make only reads
+# the keys of the stages before.
+flow_lane() {
+    if ! { step synth make synth && step floorplan make floorplan && step place make place; }; then
+        for name in synth floorplan place; do
+            [ -e "$LOGS/$name.status" ] || blocked "$name"
+        done
+        blocked scan early floorplan_targets signal_layers check_cases scan_shift scan_shift_cases
+        return
+    fi
 
-# Floorplan and scan targets, and the project's own checks on bad inputs
-step floorplan_targets make check_floorplan
-step scan_shift        make check_scan_shift
-step reset_x           make check_reset_x
-step check_cases       make check_cases
-step scan_shift_cases  make check_scan_shift_cases
-step reset_x_cases     make check_reset_x_cases
+    {
+        step floorplan_targets make check_floorplan
+        step check_cases       make check_cases
+    } &
+    if step scan make scan; then
+        {
+            step early signoff_step build/signoff/ci-early -j "$THREADS" --early "$BUILD/4_1_scan.odb"
+            step signal_layers make check_signal_layers LAYER_DB="$BUILD/4_1_scan.odb" LAYER_FLAGS=
+        } &
+        {
+            step scan_shift       make check_scan_shift
+            step scan_shift_cases make check_scan_shift_cases
+        } &
+    else
+        blocked early signal_layers scan_shift scan_shift_cases
+    fi
+    wait
+}
+
+function_lane &
+flow_lane &
+wait
+
+# ----------------------------------------------------------------------
+# Summary
+# ----------------------------------------------------------------------
+
+passed=0
+failed=0
+failures=""
+for name in $STEPS; do
+    if grep -q '^PASS' "$LOGS/$name.status" 2>/dev/null; then
+        passed=$((passed + 1))
+    else
+        failed=$((failed + 1))
+        failures="$failures $name"
+        echo
+        echo "--- $name: $(cat "$LOGS/$name.status" 2>/dev/null || echo 'FAIL, no result'), end of $LOGS/$name.log"
+        tail -n 40 "$LOGS/$name.log" 2>/dev/null
+    fi
+done
 
 echo
 echo "ci: failed steps:${failures:- none}"
-echo "$passed passed, $failed failed"
+echo "$passed passed, $failed failed in $((SECONDS - suite_start)) s"
 [ "$failed" -eq 0 ]
