@@ -221,25 +221,12 @@ def main():
     report.check("halos", intruders == 0, f"{intruders} cells within {HALO_UM:g} um of an SRAM")
 
     # Signal routing layers
+    # The wires themselves are measured by check_signal_layers.py, on the
+    # stitched database in CI and on the final one.
     top = tech.findLayer(SIGNAL_LAYERS[-1]).getRoutingLevel()
     max_layer = block.getMaxRoutingLayer()
-    high = 0
-    for net in block.getNets():
-        if net.getSigType() in ("POWER", "GROUND"):
-            continue
-        wire = net.getWire()
-        if wire is None:
-            continue
-        decoder = odb.dbWireShapeItr()
-        decoder.begin(wire)
-        shape = odb.dbShape()
-        while decoder.next(shape):
-            layer = shape.getTechLayer()
-            if layer is not None and layer.getRoutingLevel() > top:
-                high += 1
-    report.check("routing layers", 0 < max_layer <= top and high == 0,
-                 f"signal layers up to level {max_layer} ({SIGNAL_LAYERS[-1]} is {top}), "
-                 f"{high} signal shapes above {SIGNAL_LAYERS[-1]}")
+    report.check("routing layers", 0 < max_layer <= top,
+                 f"signal layers up to level {max_layer} ({SIGNAL_LAYERS[-1]} is {top})")
 
     if report.failed:
         print(f"FAIL  {report.failed} floorplan checks missed")
