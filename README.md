@@ -75,22 +75,38 @@ fast; structure, equivalence to the RTL and the synthesized netlist,
 crossings, constraints, power, IR drop, gate-level simulation, LVS and the
 routing rules pass, and the kit DRC passes on the layout with the mended fill (run r13). The landing checks (`make test`) pass on a clean clone (12 of 12 steps, commit c5255ee, 33 minutes on a loaded machine).
 
-Open, each a row of `signoff/pending`:
+Since run r13 the flow has changed as follows (commits 65f9a39 to
+4181fd8), and a whole `make signoff` from a clean checkout (run r15) is
+the run that will give these items their figures:
 
-* One SRAM data input (quadrant 2, slew SRAM, A_DIN[6]) at 0.620 ns
-  against its 0.595 ns limit at the slow corner. The ECO stage
-  (flow/eco.tcl) repairs setup and electrical misses on the routed
-  database, but its reroute does not work yet: in a fresh session the
-  detailed router took the first route's nets for new ones (662,551
-  violations after its first pass in run r11). It therefore passes a
-  database without setup violations on unchanged.
-* Port-register clock skew in shift mode (1.331 ns against 1.2 ns): the
-  glitch-free mux's own registers run on the clk_local pad ahead of the
-  mux, 1.3 ns before the tree's registers; scan_en reaches them with 24 ns
-  of setup slack.
-* The routing layer item is a fault of the check (bond pads on TopMetal2
-  counted as signals): a row whose reason starts with 'tool:'. The project's
-  floorplan check finds no signal wire above Metal5 and stands in for it.
+* The locked limits fix the outline (die at most 10.24 mm2, core bounding
+  box at most 5.26 mm2), which `flow/floorplan.tcl` now takes as the fixed
+  side S = 2,293.5 um, and drop the routing top-layer item. The signal
+  layers are measured by the project's own check,
+  `scripts/check_signal_layers.py`: every wire and via of every signal and
+  clock net on Metal5 or below, and above it only the port pins on the bond
+  pads. It runs on the final database in `make final_checks` and on the
+  stitched database in `make test`; `make check_cases` sees it fail on a
+  signal wire added on TopMetal1. On run r12's final database it found
+  86,941 routed nets with Metal5 as the highest layer.
+* The SRAM input slew miss of run r12 (quadrant 2, slew SRAM, A_DIN[6],
+  0.620 ns against 0.595 ns) came from the placement estimate: 74 fF for
+  its 430 um net, which routed at 136 fF with maximum RC. The route stage
+  now repairs slew and load at global route with 25% margin, and again on
+  the extracted route. It stays a row of `signoff/pending` until a whole
+  run confirms it.
+* The ECO runs inside the routing session (`flow/route_eco.tcl`), where a
+  second detailed route keeps the first route: in trial run r14 it added
+  262 cells and resized or moved 496, and the reroute of their nets ended
+  with 0 router DRC and 0 antenna violations. It times each mode and corner
+  in a session of its own, equal to sign-off on run r12's route.
+* The port-register skew of shift mode (1.331 ns against 1.2 ns) comes
+  from the glitch-free mux's own registers, which run on the clock pads
+  ahead of the mux that they steer. They are listed as registers clocked
+  apart for pin timing, with the reason in the specification (section 6.2);
+  `signoff run --only clocks` on run r13's layout then passes the item.
+* Mutants: 28 of 30 and 19 of 20 caught (run mut-h1); the three survivors
+  left are argued equivalent in the verification plan, section 12.
 
 The logic is 1.8 times the planned cell count (run record r01). The design
 has one level, so flat timing across a hierarchy does not apply.
