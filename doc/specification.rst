@@ -588,18 +588,21 @@ the pad connections.
 11 Test
 =======
 
-Scan is full, with four chains of about 2,200 registers (8,900 / 4). They
+Scan is full, with four chains of about 3,150 registers (12,600 / 4). They
 are stitched by location and ordered by clock tree, with a lockup latch
 wherever a chain passes from one tree to another, and no chain ends on the
 first stage of a synchronizer. Clock gates are the latch-based cell behind
 clock_gate, with its test enable driven by scan_en. The scan clock selects
 are those of sections 6.2 and 6.4, and scan_mode bypasses the reset
 synchronizers. The SRAMs are not scanned, and their wrappers hold both
-enables off while scan_en is high. One chain load takes 2,225 x 40 ns =
-89 us.
+enables off while scan_en is high. One chain load takes 3,150 x 40 ns =
+126 us.
 
 12 Budgets
 ==========
+
+12.1 Sizes and margins
+----------------------
 
 The planned sizes and margins are given in the next table. All are
 estimates until the first synthesis. The column Measured is taken from the
@@ -611,6 +614,7 @@ figure not measured yet.
 Item                                Estimate                                    Measured
 ==================================  ==========================================  ========
 Logic cells at CROSS_DEPTH 8        32,600 (quadrants 4 x 6,900, top 5,000)     69,755
+Logic cells at CROSS_DEPTH 6        31,000, corrected to 55,300 (section 12.2)  55,300
 Registers                           about 8,900                                 12,563
 Cell area with scan                 about 0.83 mm2                              1.18 mm2
 Macro area                          0.784 mm2                                   0.784 mm2
@@ -626,3 +630,76 @@ Receive setup slack                 about 5 ns                                  
 SRAM hold-delay cells               300 to 600                                  --
 Static IR drop per rail             at most 36 mV                               --
 ==================================  ==========================================  ========
+
+12.2 Logic size
+---------------
+
+The requirements planned about 31,000 logic cells, and the estimate of
+section 12.1 gave 6,900 to each quadrant and 5,000 to the rest of the core.
+The first synthesis came to 69,755 logic cells at CROSS_DEPTH 8 and 55,300
+at 6 (run r01). The planned size is therefore corrected to 55,300 logic
+cells at CROSS_DEPTH 6, the value built into the chip and the netlist from
+which the core outline of section 8.3 was sized.
+
+The share of each unit was measured by the unit size synthesis of
+26 December 2026 (``scripts/unit_size.tcl``, counted by
+``scripts/unit_size.py``). It runs the flow's synthesis steps, ABC script
+and dont_use list on the RTL at CROSS_DEPTH 6, but keeps every module,
+maps to the typical library and leaves the SRAMs and pads as black boxes.
+Logic cells are counted as the sign-off counts them, which takes every
+standard cell, registers and clock gates included, and leaves out buffers,
+delay cells and tie cells. The counts by instance are given in the next
+table. A dash marks a unit that the plan did not size on its own.
+
+===========================  ===================  ========  ===========  =========
+Unit                         Instance             Planned   Logic cells  Registers
+===========================  ===================  ========  ===========  =========
+Crossing match               u_crossing_match     --        5,617        546
+Edge pairing                 u_pairing            --        4,397        1,340
+Hit FIFO                     u_hit_fifo           --        1,527        516
+Ring writer                  u_ring_writer        --        550          132
+Slew correction              u_slew_correction    --        330          124
+Ring reader                  u_ring_reader        --        78           75
+SRAM wrappers and glue       u_ring, u_slew       --        11           1
+One quadrant                 u_quadrant_0..3      6,900     12,510       2,734
+Four quadrants                                    27,600    50,040       10,936
+Register file                u_registers          --        4,280        713
+Link receiver                u_link               --        2,852        552
+Coincidence                  u_coincidence        --        1,647        237
+Transmit                     u_tx                 --        673          125
+Steering                     u_steer              --        303          184
+SPI slave                    u_spi                --        288          76
+Clock unit                   u_clock_unit         --        123          37
+Rest of the core                                  5,000     10,166       1,924
+Core                         u_core               32,600    60,206       12,860
+===========================  ===================  ========  ===========  =========
+
+The crossing match is the largest unit, 45% of a quadrant and 37% of the
+core, because a hit is compared with every stored hit of the other plane in
+one cycle and the closest partner is chosen in the next. In the first cycle
+each entry of the other plane gives a 16-bit distance from two 17-bit
+differences, and each entry of the hit's own plane gives an age for the
+expiry test. In the second cycle the closest entry inside the match window
+is found by comparing the distances of every pair of entries in parallel,
+one 16-bit comparison per pair and CROSS_DEPTH (CROSS_DEPTH - 1) / 2 in all
+(15 at depth 6, 28 at 8, 66 at 12). The per-entry logic grows with the depth
+and the pair comparisons with its square. Synthesized alone by the same
+script, the crossing match takes 5,287 cells at depth 6, 7,482 at 8 and
+between 12,216 and 12,314 at 12 (three runs), so a step of CROSS_DEPTH costs
+about 1,100 cells between 6 and 8 and about 1,190 between 8 and 12. The
+figure at depth 6 lies 6% below the table's. ABC results for this unit moved
+by up to 7% between runs that differed only in net naming and module
+boundaries, so the figures by unit are good to a few percent.
+
+The table adds up to 60,206 cells, 10% more than the flat netlist of the
+flow (54,616 logic cells in run r12, counted the same way). With every
+module kept, ABC optimizes each unit alone, and constants and unread outputs
+are not propagated across unit boundaries, so 242 registers and their logic
+that the flat netlist removes remain (12,860 against 12,618). The same
+script run flat (``UNIT_SIZE_FLAT=1``) gives 54,615 cells, so mapping to the
+typical library rather than the flow's slow one accounts for almost none of
+the difference. Buffers are left out of both counts (3,558 here against
+57,992 buffer and delay cells in the flow's netlist), and scan replacement
+swaps each register for its scan twin one for one after synthesis, so it
+changes neither count. The table therefore gives each unit's share, and the
+flat figure the size of the chip.

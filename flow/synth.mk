@@ -37,3 +37,18 @@ $(BUILD)/1_synth.v: $(KEYS)/1_synth.key
 clean-synth:
 	$(ORFS_MAKE) clean_synth
 	rm -f $(BUILD)/1_synth.v
+
+# ----------------------------------------------------------------------
+# Logic size by unit
+# ----------------------------------------------------------------------
+
+# The RTL synthesized with its hierarchy kept, counted by unit; a report
+# for the specification's size table, beside the flat flow.
+.PHONY: unit_size
+
+unit_size:
+	mkdir -p $(BUILD)/unit_size
+	UNIT_SIZE_DIR=$(abspath $(BUILD))/unit_size YOSYS_MAX_THREADS=$(THREADS) TMPDIR=/tmp \
+		yosys -q -l $(BUILD)/unit_size/yosys.log -c scripts/unit_size.tcl
+	scripts/unit_size.py --levels 2 $(addprefix $(BUILD)/unit_size/,unit_size.json crossing_match_6.json \
+		crossing_match_8.json crossing_match_12.json) | tee $(BUILD)/unit_size/unit_size.txt
