@@ -12,7 +12,7 @@
 #
 # ECO_OUT receives Tcl lines: the worst setup and hold slack, every hold
 # endpoint under ECO_HOLD_LIMIT and every setup endpoint under
-# ECO_SETUP_LIMIT, in ns.
+# ECO_SETUP_LIMIT, in ns, and the slew and capacitance misses.
 
 set_thread_count 2
 
@@ -56,4 +56,18 @@ foreach {delay key limit} [list min hold $::env(ECO_HOLD_LIMIT) max setup $::env
       [expr {[sta::Pin_is_top_level_port $pin] ? "port" : "pin"}]]
   }
 }
+# Slew and capacitance misses, without the pad pins that face the board
+# (their load lies above the pads' own limits, within their tables)
+set checks_file [file rootname $::env(ECO_OUT)].checks
+report_check_types -max_slew -max_capacitance -violators > $checks_file
+set misses {}
+set handle [open $checks_file]
+foreach line [split [read $handle] "\n"] {
+  if {[regexp {^(\S+)\s+-?[0-9.]+\s+-?[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> pin] &&
+      ![string match */pad $pin] && [string first / $pin] >= 0} {
+    lappend misses $pin
+  }
+}
+close $handle
+puts $output [list electrical [llength $misses] [lrange $misses 0 9]]
 close $output

@@ -80,7 +80,7 @@ proc report_scenes {label results report_file} {
       lassign $line kind
       if {$kind eq "worst"} {
         dict set worst [lindex $line 1] [lindex $line 2]
-      } elseif {[lindex $line 2] < 0} {
+      } elseif {$kind in {setup hold} && [lindex $line 2] < 0} {
         dict incr counts $kind
       }
     }
@@ -143,9 +143,27 @@ foreach scene $scenes {
   set corner [lindex [split $scene _] end]
   read_spef -corner $scene $eco_dir/routed/$corner.spef
 }
+# repair_design runs only for a real slew or capacitance miss. It also
+# buffers every net over the fanout limit of 8, where sign-off does not
+# count the antenna diodes: in run r15 two sg13g2_buf_1 put in for a
+# clock-gate enable net with 14 pins took 0.8 ns and left beam setup at
+# -0.241 ns.
+set electrical 0
+dict for {scene lines} $routed {
+  foreach line $lines {
+    if {[lindex $line 0] eq "electrical"} {
+      incr electrical [lindex $line 1]
+      if {[lindex $line 1] > 0} {
+        puts "ECO: $scene has [lindex $line 1] slew or capacitance misses: [lindex $line 2]"
+      }
+    }
+  }
+}
 global_route -start_incremental
-set_max_transition 0.75 [current_design]
-repair_design -slew_margin 10 -cap_margin 10
+if {$electrical > 0} {
+  set_max_transition 0.75 [current_design]
+  repair_design -slew_margin 10 -cap_margin 10
+}
 
 # Hold below the target gets one delay cell ahead of the endpoint, where
 # the endpoint's setup slack at the slow corner can pay for it. With all
