@@ -94,7 +94,7 @@ ROUTE_REPAIR_TCL ?= $(FLOW_DIR)/route_eco.tcl
 
 export CTS_DB GRT_REPAIR_TCL ROUTE_REPAIR_TCL
 
-ROUTE_INPUTS = $(CTS_DB) flow/route.tcl flow/grt_repair.tcl flow/route_eco.tcl flow/extract.tcl \
+ROUTE_INPUTS = $(CTS_DB) flow/route.tcl flow/grt_repair.tcl flow/route_eco.tcl flow/eco_timing.tcl flow/extract.tcl \
                $(wildcard sdc/*)
 
 route: $(BUILD)/5_2_route.odb
