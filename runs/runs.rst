@@ -27,10 +27,15 @@ r10   2703cf2  sign-off run      -0.494   -43.22    met      0         0      2,
 r11   5fd6804  sign-off, part    0.029    0.000     0.161    0         0      2,393,951   r07_second_signoff.rst
 r12   46802cb  sign-off run      0.029    0.000     0.161    0         0      2,393,951   r07_second_signoff.rst
 r13   c5255ee  DRC of new fill   --       --        --       --        --     2,393,951   r07_second_signoff.rst
+r14   4181fd8  route stage       -1.094   --        -0.046   0         0      2,400,884   r08_closure.rst
+r15   4181fd8  sign-off run      -0.241   -1.142    0.041    0         0      2,397,024   r08_closure.rst
+r16   87e23ef  sign-off, part    0.085    0.000     0.042    0         0      2,396,854   r08_closure.rst
 ====  =======  ================  =======  ========  =======  ========  =====  ==========  =========================
 
 From r10 on, slacks are sign-off's, with extracted parasitics; its DRC
-column is the router's count. Run r12 is run r11's routed database with
+column is the router's count. Runs r14 and r16 are timed in the route
+stage's own session for each mode and corner, which equals sign-off where
+both were run. Run r12 is run r11's routed database with
 the later ECO and finish stages, and run r13 is r12's with the mended fill
 (record r07_second_signoff.rst).
 

@@ -46,9 +46,9 @@ def report_folder(out, mode, corner):
 def gating(out, run):
     print(f"The worst clock-gating checks of each mode and corner (run {run}) are given below.")
     print()
-    rule = f"{'=' * 11}  {'=' * 5}  {'=' * 10}  {'=' * 52}  {'=' * 10}  {'=' * 52}"
+    rule = f"{'=' * 11}  {'=' * 6}  {'=' * 10}  {'=' * 52}  {'=' * 10}  {'=' * 52}"
     print(rule)
-    print(f"{'Mode':<11}  {'Corner':<5}  {'Setup ns':>10}  {'Setup endpoint':<52}  {'Hold ns':>10}  Hold endpoint")
+    print(f"{'Mode':<11}  {'Corner':<6}  {'Setup ns':>10}  {'Setup endpoint':<52}  {'Hold ns':>10}  Hold endpoint")
     print(rule)
     for mode in MODES:
         for corner in ("slow", "typ", "fast"):
@@ -62,7 +62,7 @@ def gating(out, run):
                 if not checks:
                     sys.exit(f"worst_paths: no clock-gating check in {report}")
                 row += [checks[0][0], checks[0][3]]
-            print(f"{mode:<11}  {corner:<5}  {row[0]:10.3f}  {row[1]:<52}  {row[2]:10.3f}  {row[3]}")
+            print(f"{mode:<11}  {corner:<6}  {row[0]:10.3f}  {row[1]:<52}  {row[2]:10.3f}  {row[3]}")
     print(rule)
 
 

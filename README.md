@@ -14,101 +14,98 @@ temperature monitor, about 55,000 logic cells and eight SRAMs.
 
 ![Routed layout](doc/images/layout.png)
 
-The design is **not signed off**. The last full `signoff run` (run r12,
-flow of commit 46802cb) ended SIGNOFF FAIL on one check, the kit DRC, whose
-only markers (5,288) were filler shapes of a new fill pass; every other
-check passed but for three rows of `signoff/pending`. The fill pass was
-mended in commit c5255ee, and on that layout (run r13, same routed
-database) `signoff run --only drc` passes: no marker in any deck. The
-three pending rows are listed under Status. The picture is the final
-database of run r12. RTL freeze holds from commit 4b523a9: later RTL
-changes need a reason from a report, a review or a failing test.
+The design is **not signed off**, and release 1.0 has not been made. The
+last whole run, `make signoff` from a clean checkout of commit 4181fd8
+(run r15), rebuilt the chip from the RTL to the GDS and ended
+SIGNOFF FAIL. Every check passed but one: beam setup at the slow corner
+missed by 0.241 ns on five clock-gate enables of quadrant 2. The miss came
+from the ECO at the end of the route stage, whose electrical repair put two
+single-strength buffers on a net that met every limit at sign-off (run
+record r08_closure.rst). The ECO now repairs slew and load only where a
+pin misses its limit (commit 87e23ef). Run r16, the route stage of that commit on run r15's clock-tree database, met setup in every mode and corner (beam at slow +0.085 ns) and hold (+0.042 ns at fast) at sign-off. A whole
+`make signoff` of that commit from a clean checkout has not been run, and
+it is the next step. `signoff/pending` is empty. The picture is the final
+database of run r15. RTL freeze holds from commit 4b523a9.
 
 ## Targets and results
 
 Measured figures come from the run and commit named in each row (runs are
-listed in [runs/runs.rst](runs/runs.rst), run r12 in
-[runs/r07_second_signoff.rst](runs/r07_second_signoff.rst)). Sign-off
-times the slow corner (1.08 V, 125 C) with maximum RC (extracted
-capacitance times 1.12) and the fast corner with minimum RC, with 5% OCV
-and the mode's uncertainty.
+listed in [runs/runs.rst](runs/runs.rst), runs r14 to r16 in
+[runs/r08_closure.rst](runs/r08_closure.rst)). Sign-off times the slow
+corner (1.08 V, 125 C) with maximum RC (extracted capacitance times 1.12)
+and the fast corner with minimum RC, with 5% OCV and the mode's
+uncertainty. Run r15 is `make signoff` from a clean checkout of 4181fd8.
+Run r16 is the route stage of 87e23ef on r15's clock-tree database, with
+`make signoff KEEP_BUILD=1` of a3ff7b0 on that build folder (not a clean checkout); its DRC, LVS and final checks were still running when this table was written.
 
-| Target | Limit | Measured | Run, commit |
+| Target | Limit | r15, 4181fd8 (whole run) | r16, 87e23ef |
 |---|---|---|---|
-| Beam mode setup, clk_core 118 MHz, slow | WNS >= 0 | +0.029 ns, TNS 0 (sign-off) | r12, 46802cb |
-| Standalone mode setup, 100 MHz, slow | WNS >= 0 | +1.042 ns (sign-off) | r12, 46802cb |
-| Scan shift setup, 25 MHz, slow | WNS >= 0 | +1.854 ns (sign-off) | r12, 46802cb |
-| Hold, every mode | >= 0 | +0.161 ns slow, +0.091 ns typical, +0.027 ns fast (sign-off) | r12, 46802cb |
-| clk_core insertion from either pad, both modes | 3.5 ns | 3.136 ns (slow), 1.346 ns (fast), routed, extracted | r12, 46802cb |
-| clk_core skew, both modes | 0.6 ns | 0.393 ns (slow), 0.171 ns (fast), routed, extracted | r12, 46802cb |
-| Clock-pin slew at typical (sign-off) | 150 ps | 115.9 ps worst | r12, 46802cb |
-| Port-register clock skew (sign-off) | 1.2 ns in shift | 1.331 ns in shift mode at slow (pending) | r12, 46802cb |
-| Electrical: slew, capacitance, fanout (sign-off) | Liberty | one SRAM input at 0.620 ns against 0.595 ns (pending) | r12, 46802cb |
-| Static IR drop per rail | 3% | VDD 0.47%, VSS 0.49% | r12, 46802cb |
-| TopMetal2 spacing (TM2.bR) | 5 um | 6.0 um closest wide pair, final database | r12, 46802cb |
-| Utilization over the L-shaped core | 52% at floorplan | 53.9% placed (3.940 mm2) | r12, 46802cb |
-| Routed DRC (router), antenna, overflow | 0 | 0, 0, 0 | r11, 5fd6804 |
-| LVS of the GDS | clean | pass (22 of 22 items) | r12, 46802cb |
-| Kit DRC on the GDS | clean | pass, every deck (gap fill mended in c5255ee); r12 had 5,288 filler-shape markers of the earlier gap fill and nothing else | r13, c5255ee |
-| Scan shift through every chain, final netlist | pass | 4 chains of 3,150 registers pass | r12, 46802cb |
-| SRAM input hold at fast, every mode | >= 0 | +0.027 ns worst, 887 hold buffers | r12, 46802cb |
-| Link words taken at peak in beam mode (bench) | 100% | 100% | bench, 46802cb |
-| Core cycles per hit in the crossing match (bench) | <= 2.0 | 2.0 | bench, 46802cb |
-| RTL lines and branches covered | 90% | 100% lines, 98.4% branches | r12, 46802cb |
-| Mutants caught, all / control | 26 of 30 / 14 of 20 | 26 / 19 | r12, 46802cb |
-| Gate-level bench on the final netlist | pass | pass (24 of 24) | r12, 46802cb |
-| Logic cells (CROSS_DEPTH = 6) | planned about 31,000 | 54,616 (sign-off count) | r12, 46802cb |
-| Power, bench workload, typical | (none) | 92.2 mW (clock 42.0 mW) | r12, 46802cb |
+| Beam mode setup, clk_core 118 MHz, slow / typical / fast | WNS >= 0 | **-0.241** (TNS -1.142, 5 endpoints) / +2.512 / +3.147 ns | +0.085 / +2.534 / +3.147 ns, TNS 0 |
+| Standalone mode setup, 100 MHz, slow / typical / fast | WNS >= 0 | +0.728 / +2.462 / +3.097 ns, TNS 0 | +0.759 / +2.484 / +3.097 ns, TNS 0 |
+| Scan shift setup, 25 MHz, slow / typical / fast | WNS >= 0 | +1.854 / +2.645 / +3.097 ns, TNS 0 | +1.854 / +2.645 / +3.097 ns, TNS 0 |
+| Hold, beam / standalone / shift, slow | >= 0 | +0.163 / +0.163 / +0.163 ns | +0.163 / +0.163 / +0.163 ns |
+| Hold, beam / standalone / shift, typical | >= 0 | +0.098 / +0.098 / +0.097 ns | +0.098 / +0.098 / +0.097 ns |
+| Hold, beam / standalone / shift, fast | >= 0 | +0.051 / +0.051 / +0.041 ns, TNS 0 | +0.051 / +0.051 / +0.042 ns, TNS 0 |
+| Clock-gating checks of the glitch-free mux, every mode, slow and fast | >= 0 | setup +1.854 ns, hold +0.467 ns worst | setup +1.854 ns, hold +0.467 ns worst |
+| clk_core insertion from either pad, beam and standalone | 3.5 ns | 3.133 ns slow, 1.345 ns fast | running |
+| clk_core skew, beam and standalone | 0.6 ns | 0.377 ns slow, 0.166 ns fast | running |
+| Clock-pin slew at typical (sign-off) | 150 ps | 118.8 ps | pass (clocks 30 of 30) |
+| Port-register clock skew (sign-off) | 1.2 ns | 1.045 ns worst, the mux registers listed as clocked apart | pass (clocks 30 of 30) |
+| Electrical: slew, capacitance, fanout (sign-off) | Liberty | pass (28 of 28) | pass (28 of 28) |
+| Slew margin, nets into SRAM and pad inputs (report) | > 0 | +0.025 ns (quadrant 3 ring SRAM B_ADDR[0]), pads +2.078 ns | running |
+| Signal layers (own check, final database) | Metal1 to Metal5 | Metal5 highest; 69 ports above, all on bond pads | running |
+| Static IR drop per rail | 3% | VDD 0.474%, VSS 0.486% | pass (ir 2 of 2) |
+| Router DRC, antenna, overflow after the ECO | 0 | 0, 0, 0 | 0, 0, 0 |
+| Kit DRC on the GDS | clean | pass (3 of 3) | running |
+| LVS of the GDS | clean | pass (22 of 22) | running |
+| Die area | 10,240,000 um2 | 10,240,000 um2 | 10,240,000 um2 |
+| Core bounding box | 5,260,000 um2 | 5,253,540 um2 (2,293.44 x 2,290.68 um) | 5,253,540 um2 |
+| Utilization over the L-shaped core | 52% at floorplan | 53.9% placed of 3.940 mm2 | 53.9% placed |
+| TopMetal2 spacing (TM2.bR) | 5 um | 6.0 um | running |
+| Scan shift through every chain, final netlist | pass | 4 chains of 3,150 registers pass | running |
+| SRAM input hold at fast, every mode | >= 0 | +0.051 ns worst | running |
+| Beam to standalone to beam switch at 80% of link peak | within 50,000 cycles | 6,000 words in 7,500 rx_clk cycles (80.0%), 8,398 clk_core cycles; pass on RTL, synthesized and final netlists | same bench |
+| Link words taken at peak in beam mode (bench) | 100% | 100% | 100% |
+| Core cycles per hit in the crossing match (bench) | <= 2.0 | 2.0 | 2.0 |
+| RTL lines and branches covered | 90% | 100% lines, 98.4% branches | same |
+| Mutants caught, all / control | 26 of 30 / 14 of 20 | 28 / 19 | 28 / 19 |
+| Gate-level bench on the final netlist | pass | pass (24 of 24) | pass (24 of 24) |
+| Logic cells, first synthesis (run r01) | planned about 31,000 | 55,300 at CROSS_DEPTH 6, 69,755 at 8 | |
+| Logic cells by unit, hierarchy kept, CROSS_DEPTH 6 (make unit_size, RTL of 4181fd8) | corrected plan 55,300 | 60,206: quadrants 4 x 12,510 (crossing match 5,617 each), rest of the core 10,166 | |
+| Logic cells, final netlist (sign-off count) | | 54,616 | 54,616 |
+| Power, bench workload, typical | (none) | 92.2 mW | pass (power 6 of 6) |
 
 ## Status
 
 Closed: the specification and interface, the reference model, the RTL at
 full size (frozen), the self-checking testbench (twelve runs; coverage,
 mutants and the gate-level runs pass), the constraints of the three modes,
-synthesis, the floorplan with the pad ring and the L-shaped core, the power
-grid, scan replacement with a balanced scan-enable tree and four chains of
-3,150 registers, the clock trees within the skew and insertion targets on
-the routed layout, timing repair in every mode and corner, routing with no
-DRC or antenna violation, the GDS with seal ring and fill, and the full
-sign-off run r12: setup and hold met in every mode at slow, typical and
-fast; structure, equivalence to the RTL and the synthesized netlist,
-crossings, constraints, power, IR drop, gate-level simulation, LVS and the
-routing rules pass, and the kit DRC passes on the layout with the mended fill (run r13). The landing checks (`make test`) pass on a clean clone (12 of 12 steps, commit c5255ee, 33 minutes on a loaded machine).
+synthesis, the fixed floorplan with the pad ring and the L-shaped core,
+the power grid, scan replacement with four chains of 3,150 registers, the
+clock trees within the skew and insertion targets, timing repair in every
+mode and corner, routing with repair at global route and an ECO in the
+routing session, the GDS with seal ring and fill, and the hand-off views
+(`make handoff`, read back on run r13's layout). Run r15 passed every
+sign-off check but slack, among them the kit DRC, LVS, electrical, clocks
+(port skew included) and the outline goals, and every final check passed.
+The landing checks (`make test`) pass on a clean clone of 4181fd8 (13 of
+13 steps, 1,340 s on a loaded machine).
 
-Since run r13 the flow has changed as follows (commits 65f9a39 to
-4181fd8), and a whole `make signoff` from a clean checkout (run r15) is
-the run that will give these items their figures:
+Open:
 
-* The locked limits fix the outline (die at most 10.24 mm2, core bounding
-  box at most 5.26 mm2), which `flow/floorplan.tcl` now takes as the fixed
-  side S = 2,293.5 um, and drop the routing top-layer item. The signal
-  layers are measured by the project's own check,
-  `scripts/check_signal_layers.py`: every wire and via of every signal and
-  clock net on Metal5 or below, and above it only the port pins on the bond
-  pads. It runs on the final database in `make final_checks` and on the
-  stitched database in `make test`; `make check_cases` sees it fail on a
-  signal wire added on TopMetal1. On run r12's final database it found
-  86,941 routed nets with Metal5 as the highest layer.
-* The SRAM input slew miss of run r12 (quadrant 2, slew SRAM, A_DIN[6],
-  0.620 ns against 0.595 ns) came from the placement estimate: 74 fF for
-  its 430 um net, which routed at 136 fF with maximum RC. The route stage
-  now repairs slew and load at global route with 25% margin, and again on
-  the extracted route. It stays a row of `signoff/pending` until a whole
-  run confirms it.
-* The ECO runs inside the routing session (`flow/route_eco.tcl`), where a
-  second detailed route keeps the first route: in trial run r14 it added
-  262 cells and resized or moved 496, and the reroute of their nets ended
-  with 0 router DRC and 0 antenna violations. It times each mode and corner
-  in a session of its own, equal to sign-off on run r12's route.
-* The port-register skew of shift mode (1.331 ns against 1.2 ns) comes
-  from the glitch-free mux's own registers, which run on the clock pads
-  ahead of the mux that they steer. They are listed as registers clocked
-  apart for pin timing, with the reason in the specification (section 6.2);
-  `signoff run --only clocks` on run r13's layout then passes the item.
-* Mutants: 28 of 30 and 19 of 20 caught (run mut-h1); the three survivors
-  left are argued equivalent in the verification plan, section 12.
+* A whole `make signoff` from a clean checkout of a commit with the ECO
+  fix (87e23ef or later) has not been run; run r16, which has the fix, passed every sign-off check that had finished (slack included) when this was written.
+* Release 1.0 (`signoff run --release`, then the README and the hand-off
+  views from the signed-off database) waits for that run.
+* Three mutants survive (28 of 30 and 19 of 20 caught); each is argued
+  equivalent in the verification plan, section 12, and the tool still
+  counts them.
+* repair_design counts antenna diodes against the fanout limit, where
+  sign-off does not, so an ECO that does find a slew or capacitance miss
+  can still split nets that met every limit (run r15).
 
-The logic is 1.8 times the planned cell count (run record r01). The design
+The logic is 1.8 times the requirements' estimate of 31,000 cells; the
+specification (section 12.2) gives the corrected plan by unit. The design
 has one level, so flat timing across a hierarchy does not apply.
 
 ## Building and testing
@@ -119,18 +116,48 @@ Verilator, Icarus Verilog, KLayout and the IHP SG13G2 kit (`$PDK_ROOT`).
 
 | Command | What it does |
 |---|---|
-| `make test` | the landing checks: lock, design, bench, coverage and mutants; synthesis, floorplan, placement and scan stitching; the early sign-off run on the stitched database; the floorplan and scan target check, the scan shift and reset checks, and the project's checks on their bad inputs |
+| `make test` | the landing checks: lock, design, bench, coverage and mutants; synthesis, floorplan, placement and scan stitching; the early sign-off run on the stitched database; the floorplan and scan target check, the signal layers, the scan shift and reset checks, and the project's checks on their bad inputs |
 | `make synth` | ORFS synthesis to `build/pearlite/1_synth.v` |
 | `make floorplan`, `make place` | own Tcl stages to `build/pearlite/3_place.odb` |
 | `make place_timing` | ideal-clock timing of the placed database in each mode |
 | `make scan`, `make cts` | scan stitching, clock trees and timing repair to `4_3_repair.odb` |
 | `make check_clocks` | clk_core skew and insertion from both pads, and clock-path slew |
-| `make route`, `make eco`, `make finish`, `make gds`, `make handoff` | routing, the ECO stage on the routed database, final database, GDS with seal ring and fill, hand-off views (GDS, LEF, Liberty and SPEF per corner, netlist, SDC per mode) |
+| `make route` (or `make eco`) | global route with electrical repair, detailed route, then the ECO in the same session: extraction and timing of each mode and corner in sessions of their own, repair, reroute of the touched nets (`5_2_route.odb`, `5_3_eco.odb`) |
+| `make finish`, `make gds`, `make handoff` | final database, GDS with seal ring and fill, hand-off views (GDS, LEF, Liberty and SPEF per corner, netlist, SDC per mode) read back in the tools that use them |
+| `make unit_size` | the RTL synthesized with its hierarchy kept, logic cells by unit |
 | `make signoff` | rebuilds everything to the GDS, runs `signoff run signoff/pearlite.toml --record` and then `make final_checks` |
-| `make final_checks` | the project's checks on the final layout: floorplan and utilization, TopMetal2 spacing, clk_core skew, insertion and clock slew with the routed parasitics, scan shift through every chain, SRAM input hold, four-state reset |
+| `make final_checks` | the project's checks on the final layout: floorplan and utilization, TopMetal2 spacing, signal layers, clk_core skew, insertion and clock slew with the routed parasitics, scan shift through every chain, SRAM input hold, the slew and load margin of the nets into SRAM and pad inputs (a report), four-state reset |
 | `signoff run signoff/pearlite.toml` | the full sign-off, the project's sign-off tool |
 
-The test command is `make test`, which `.ci/run` calls.
+The test command is `make test`, which `.ci/run` calls. It runs the
+function sign-off beside the flow, and the checks of the placed and
+stitched databases side by side.
+
+Every stage of the flow is keyed on the content of its inputs rather than
+on file dates. Before a stage runs, make writes `build/pearlite/keys/STAGE.key`
+with the SHA-256 checksums of the stage's scripts, constraints and RTL, of
+the upstream stage's output and of a tool file holding the tool versions and
+kit paths, and rewrites the key only when that content has changed. A fresh
+checkout with a restored build folder therefore reruns nothing, and a stage
+that gives a byte-identical output again does not rerun the stages after it.
+Each stage pins its own thread count, so THREADS is not part of the keys. A
+build folder without keys keeps a stage whose outputs are newer than all of
+its inputs, and `KEEP_BUILD=1` takes a restored build folder as built from
+the checkout by comparing only the dates of its own outputs. Because every
+key is checked on each run, `make -q` and `make -n` report every stage as
+out of date; `make --debug=b` shows what a run rebuilds.
+
+The specification keeps signals and clocks on Metal1 to Metal5 and uses
+TopMetal1 and TopMetal2 for the grid and the pad connections. The
+sign-off's routing item no longer judges the top signal layer, because it
+counted the bond pads on TopMetal2, which are the chip's ports, as signal
+wires. `make check_signal_layers` (`scripts/check_signal_layers.py`)
+measures the layers instead: every wire, patch and via of every signal and
+clock net must lie on Metal5 or below, and above Metal5 only the port pins
+on the bond pads and the pad cells' own pins may carry a signal. It runs on
+the final database in `make final_checks` and on the stitched database in
+`make test`, and `make check_cases` shows it failing on a placed database
+with one signal wire added on TopMetal1.
 
 ## Layout of the repository
 
@@ -140,7 +167,7 @@ The test command is `make test`, which `.ci/run` calls.
 | `tb/`, `model/`, `tests/cases/` | testbench, Python reference model, generated cases and their generator |
 | `sdc/` | constraints of the modes beam, standalone and shift |
 | `flow/` | synthesis settings and the Tcl stages after synthesis, with the pin order |
-| `scripts/` | the project's own checks |
+| `scripts/` | the project's own checks and reports |
 | `signoff/` | sign-off configuration and the locked limits |
 | `doc/` | specification, interface, integration notes, verification plan, design review |
 | `runs/` | run table and run records |
