@@ -249,9 +249,10 @@ that had passed when this record was written are given below.
     PASS  routing      5 of 5 items passed, 719 s
     PASS  gatesim      24 of 24 items passed, 734 s
     PASS  ir           2 of 2 items passed, 818 s
+    PASS  lvs          22 of 22 items passed, 2573 s
 
-The LVS, the kit DRC and the final checks were still running when this
-record was written.
+The kit DRC and the final checks were still running when this record was
+written.
 
 6 Before and after
 ==================

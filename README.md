@@ -36,7 +36,7 @@ corner (1.08 V, 125 C) with maximum RC (extracted capacitance times 1.12)
 and the fast corner with minimum RC, with 5% OCV and the mode's
 uncertainty. Run r15 is `make signoff` from a clean checkout of 4181fd8.
 Run r16 is the route stage of 87e23ef on r15's clock-tree database, with
-`make signoff KEEP_BUILD=1` of a3ff7b0 on that build folder (not a clean checkout); its DRC, LVS and final checks were still running when this table was written.
+`make signoff KEEP_BUILD=1` of a3ff7b0 on that build folder (not a clean checkout); its kit DRC and final checks were still running when this table was written.
 
 | Target | Limit | r15, 4181fd8 (whole run) | r16, 87e23ef |
 |---|---|---|---|
@@ -57,7 +57,7 @@ Run r16 is the route stage of 87e23ef on r15's clock-tree database, with
 | Static IR drop per rail | 3% | VDD 0.474%, VSS 0.486% | pass (ir 2 of 2) |
 | Router DRC, antenna, overflow after the ECO | 0 | 0, 0, 0 | 0, 0, 0 |
 | Kit DRC on the GDS | clean | pass (3 of 3) | running |
-| LVS of the GDS | clean | pass (22 of 22) | running |
+| LVS of the GDS | clean | pass (22 of 22) | pass (22 of 22) |
 | Die area | 10,240,000 um2 | 10,240,000 um2 | 10,240,000 um2 |
 | Core bounding box | 5,260,000 um2 | 5,253,540 um2 (2,293.44 x 2,290.68 um) | 5,253,540 um2 |
 | Utilization over the L-shaped core | 52% at floorplan | 53.9% placed of 3.940 mm2 | 53.9% placed |
@@ -88,8 +88,8 @@ routing session, the GDS with seal ring and fill, and the hand-off views
 (`make handoff`, read back on run r13's layout). Run r15 passed every
 sign-off check but slack, among them the kit DRC, LVS, electrical, clocks
 (port skew included) and the outline goals, and every final check passed.
-The landing checks (`make test`) pass on a clean clone of 4181fd8 (13 of
-13 steps, 1,340 s on a loaded machine).
+The landing checks (`make test`) pass on a clean clone of 025906b (13 of
+13 steps, 1,092 s on a loaded machine).
 
 Open:
 
