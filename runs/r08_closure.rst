@@ -250,9 +250,16 @@ that had passed when this record was written are given below.
     PASS  gatesim      24 of 24 items passed, 734 s
     PASS  ir           2 of 2 items passed, 818 s
     PASS  lvs          22 of 22 items passed, 2573 s
+    PASS  drc          3 of 3 items passed, 5060 s
+    PASS  goals        4 of 4 items passed, 0 s
+    SIGNOFF PASS pearlite: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
 
-The kit DRC and the final checks were still running when this record was
-written.
+Every final check passed (make signoff exit 0 after 98 minutes): clk_core
+insertion 3.132 ns at slow and 1.345 ns at fast, skew 0.379 and 0.167 ns,
+no clock pin over its slew limit, scan shift through the four chains, SRAM
+input hold +0.051 ns at fast, the signal layers (87,045 routed nets, Metal5
+highest), TopMetal2 spacing 6.0 um, and no unknown control output after
+reset.
 
 6 Before and after
 ==================
@@ -267,9 +274,9 @@ SRAM input slew, worst margin  -0.025 ns           +0.025 ns           +0.025 ns
 Beam setup, slow               +0.029 ns           -0.241 ns           +0.085 ns
 Hold, fast                     +0.027 ns           +0.041 ns           +0.042 ns
 Shift port skew (sign-off)     1.331 ns, open      pass, offset        pass, offset
-Routing top layer              tool row            own check, pass     own check, running
+Routing top layer              tool row            own check, pass     own check, pass
 ECO reroute                    not possible        34 cells, 0 DRC     21 cells, 0 DRC
-Verdict                        FAIL (drc)          FAIL (slack)        running
+Verdict                        FAIL (drc)          FAIL (slack)        PASS
 =============================  ==================  ==================  ==================
 
 7 Not run or unchecked

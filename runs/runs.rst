@@ -29,7 +29,7 @@ r12   46802cb  sign-off run      0.029    0.000     0.161    0         0      2,
 r13   c5255ee  DRC of new fill   --       --        --       --        --     2,393,951   r07_second_signoff.rst
 r14   4181fd8  route stage       -1.094   --        -0.046   0         0      2,400,884   r08_closure.rst
 r15   4181fd8  sign-off run      -0.241   -1.142    0.041    0         0      2,397,024   r08_closure.rst
-r16   87e23ef  sign-off, part    0.085    0.000     0.042    0         0      2,396,854   r08_closure.rst
+r16   87e23ef  sign-off run      0.085    0.000     0.042    0         0      2,396,854   r08_closure.rst
 ====  =======  ================  =======  ========  =======  ========  =====  ==========  =========================
 
 From r10 on, slacks are sign-off's, with extracted parasitics; its DRC

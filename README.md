@@ -14,7 +14,9 @@ temperature monitor, about 55,000 logic cells and eight SRAMs.
 
 ![Routed layout](doc/images/layout.png)
 
-The design is **not signed off**, and release 1.0 has not been made. The
+Run r16 ended **SIGNOFF PASS** at `pearlite`, and every final check
+passed, but it was not made from a clean checkout, so the design is not yet
+signed off by the project's rule, and release 1.0 has not been made. The
 last whole run, `make signoff` from a clean checkout of commit 4181fd8
 (run r15), rebuilt the chip from the RTL to the GDS and ended
 SIGNOFF FAIL. Every check passed but one: beam setup at the slow corner
@@ -22,10 +24,13 @@ missed by 0.241 ns on five clock-gate enables of quadrant 2. The miss came
 from the ECO at the end of the route stage, whose electrical repair put two
 single-strength buffers on a net that met every limit at sign-off (run
 record r08_closure.rst). The ECO now repairs slew and load only where a
-pin misses its limit (commit 87e23ef). Run r16, the route stage of that commit on run r15's clock-tree database, met setup in every mode and corner (beam at slow +0.085 ns) and hold (+0.042 ns at fast) at sign-off. A whole
-`make signoff` of that commit from a clean checkout has not been run, and
-it is the next step. `signoff/pending` is empty. The picture is the final
-database of run r15. RTL freeze holds from commit 4b523a9.
+pin misses its limit (commit 87e23ef). Run r16 is the route stage of that commit on run r15's clock-tree database
+(the same inputs), followed by `make signoff KEEP_BUILD=1` on that build
+folder: setup and hold met in every mode and corner (beam at slow
++0.085 ns, hold +0.042 ns at fast), and SIGNOFF PASS with 28 checks
+passed. A whole `make signoff` of that commit from a clean checkout has
+not been run, and it is the next step. `signoff/pending` is empty. The
+picture is the final database of run r16. RTL freeze holds from commit 4b523a9.
 
 ## Targets and results
 
@@ -36,7 +41,7 @@ corner (1.08 V, 125 C) with maximum RC (extracted capacitance times 1.12)
 and the fast corner with minimum RC, with 5% OCV and the mode's
 uncertainty. Run r15 is `make signoff` from a clean checkout of 4181fd8.
 Run r16 is the route stage of 87e23ef on r15's clock-tree database, with
-`make signoff KEEP_BUILD=1` of a3ff7b0 on that build folder (not a clean checkout); its kit DRC and final checks were still running when this table was written.
+`make signoff KEEP_BUILD=1` of a3ff7b0 on that build folder (not a clean checkout); SIGNOFF PASS.
 
 | Target | Limit | r15, 4181fd8 (whole run) | r16, 87e23ef |
 |---|---|---|---|
@@ -47,23 +52,23 @@ Run r16 is the route stage of 87e23ef on r15's clock-tree database, with
 | Hold, beam / standalone / shift, typical | >= 0 | +0.098 / +0.098 / +0.097 ns | +0.098 / +0.098 / +0.097 ns |
 | Hold, beam / standalone / shift, fast | >= 0 | +0.051 / +0.051 / +0.041 ns, TNS 0 | +0.051 / +0.051 / +0.042 ns, TNS 0 |
 | Clock-gating checks of the glitch-free mux, every mode, slow and fast | >= 0 | setup +1.854 ns, hold +0.467 ns worst | setup +1.854 ns, hold +0.467 ns worst |
-| clk_core insertion from either pad, beam and standalone | 3.5 ns | 3.133 ns slow, 1.345 ns fast | running |
-| clk_core skew, beam and standalone | 0.6 ns | 0.377 ns slow, 0.166 ns fast | running |
-| Clock-pin slew at typical (sign-off) | 150 ps | 118.8 ps | pass (clocks 30 of 30) |
-| Port-register clock skew (sign-off) | 1.2 ns | 1.045 ns worst, the mux registers listed as clocked apart | pass (clocks 30 of 30) |
+| clk_core insertion from either pad, beam and standalone | 3.5 ns | 3.133 ns slow, 1.345 ns fast | 3.132 ns slow, 1.345 ns fast |
+| clk_core skew, beam and standalone | 0.6 ns | 0.377 ns slow, 0.166 ns fast | 0.379 ns slow, 0.167 ns fast |
+| Clock-pin slew at typical (sign-off) | 150 ps | 118.8 ps | 118.8 ps |
+| Port-register clock skew (sign-off) | 1.2 ns | 1.045 ns worst, the mux registers listed as clocked apart | 1.044 ns worst |
 | Electrical: slew, capacitance, fanout (sign-off) | Liberty | pass (28 of 28) | pass (28 of 28) |
-| Slew margin, nets into SRAM and pad inputs (report) | > 0 | +0.025 ns (quadrant 3 ring SRAM B_ADDR[0]), pads +2.078 ns | running |
-| Signal layers (own check, final database) | Metal1 to Metal5 | Metal5 highest; 69 ports above, all on bond pads | running |
-| Static IR drop per rail | 3% | VDD 0.474%, VSS 0.486% | pass (ir 2 of 2) |
+| Slew margin, nets into SRAM and pad inputs (report) | > 0 | +0.025 ns (quadrant 3 ring SRAM B_ADDR[0]), pads +2.078 ns | the same |
+| Signal layers (own check, final database) | Metal1 to Metal5 | Metal5 highest; 69 ports above, all on bond pads | the same (87,045 routed nets) |
+| Static IR drop per rail | 3% | VDD 0.474%, VSS 0.486% | VDD 0.474%, VSS 0.486% |
 | Router DRC, antenna, overflow after the ECO | 0 | 0, 0, 0 | 0, 0, 0 |
-| Kit DRC on the GDS | clean | pass (3 of 3) | running |
+| Kit DRC on the GDS | clean | pass (3 of 3) | pass (3 of 3) |
 | LVS of the GDS | clean | pass (22 of 22) | pass (22 of 22) |
 | Die area | 10,240,000 um2 | 10,240,000 um2 | 10,240,000 um2 |
 | Core bounding box | 5,260,000 um2 | 5,253,540 um2 (2,293.44 x 2,290.68 um) | 5,253,540 um2 |
 | Utilization over the L-shaped core | 52% at floorplan | 53.9% placed of 3.940 mm2 | 53.9% placed |
-| TopMetal2 spacing (TM2.bR) | 5 um | 6.0 um | running |
-| Scan shift through every chain, final netlist | pass | 4 chains of 3,150 registers pass | running |
-| SRAM input hold at fast, every mode | >= 0 | +0.051 ns worst | running |
+| TopMetal2 spacing (TM2.bR) | 5 um | 6.0 um | 6.0 um |
+| Scan shift through every chain, final netlist | pass | 4 chains of 3,150 registers pass | pass |
+| SRAM input hold at fast, every mode | >= 0 | +0.051 ns worst | +0.051 ns worst |
 | Beam to standalone to beam switch at 80% of link peak | within 50,000 cycles | 6,000 words in 7,500 rx_clk cycles (80.0%), 8,398 clk_core cycles; pass on RTL, synthesized and final netlists | same bench |
 | Link words taken at peak in beam mode (bench) | 100% | 100% | 100% |
 | Core cycles per hit in the crossing match (bench) | <= 2.0 | 2.0 | 2.0 |
@@ -73,7 +78,7 @@ Run r16 is the route stage of 87e23ef on r15's clock-tree database, with
 | Logic cells, first synthesis (run r01) | planned about 31,000 | 55,300 at CROSS_DEPTH 6, 69,755 at 8 | |
 | Logic cells by unit, hierarchy kept, CROSS_DEPTH 6 (make unit_size, RTL of 4181fd8) | corrected plan 55,300 | 60,206: quadrants 4 x 12,510 (crossing match 5,617 each), rest of the core 10,166 | |
 | Logic cells, final netlist (sign-off count) | | 54,616 | 54,616 |
-| Power, bench workload, typical | (none) | 92.2 mW | pass (power 6 of 6) |
+| Power, bench workload, typical | (none) | 92.2 mW | 92.2 mW |
 
 ## Status
 
@@ -88,13 +93,16 @@ routing session, the GDS with seal ring and fill, and the hand-off views
 (`make handoff`, read back on run r13's layout). Run r15 passed every
 sign-off check but slack, among them the kit DRC, LVS, electrical, clocks
 (port skew included) and the outline goals, and every final check passed.
+Run r16 passed every sign-off check and every final check.
 The landing checks (`make test`) pass on a clean clone of 025906b (13 of
 13 steps, 1,092 s on a loaded machine).
 
 Open:
 
 * A whole `make signoff` from a clean checkout of a commit with the ECO
-  fix (87e23ef or later) has not been run; run r16, which has the fix, passed every sign-off check that had finished (slack included) when this was written.
+  fix (87e23ef or later) has not been run. Run r16, which has the fix,
+  ended SIGNOFF PASS on a build folder that took run r15's databases up to
+  the clock tree.
 * Release 1.0 (`signoff run --release`, then the README and the hand-off
   views from the signed-off database) waits for that run.
 * Three mutants survive (28 of 30 and 19 of 20 caught); each is argued
