@@ -178,6 +178,31 @@ report_macro_inputs: $(MACRO_DB)
 	MACRO_DB=$(MACRO_DB) MACRO_SPEF=$(MACRO_SPEF) MACRO_REPORT=$(abspath $(BUILD))/reports/macro_inputs.rpt \
 		$(OPENROAD) -no_init -no_splash -threads 2 -exit scripts/macro_input_report.tcl
 
+# Antenna ratios by a stricter copy of the kit's antenna deck, made at run
+# time from the kit's own file (nothing of the kit is kept here). The copy
+# gives a gate no credit for a diode that joins it only through a higher
+# metal, and counts a net with a diode of over 0.16 um2 as protected. It
+# finds gates whose ratio the kit's deck passes, such as SRAM inputs whose
+# abstract hides the macro's own metal. About 40 minutes on one thread; not
+# part of final_checks (see the README's open items).
+STRICT_GDS ?= $(BUILD)/6_final.gds
+STRICT_DIR  = $(BUILD)/reports/antenna_strict
+KIT_DRC     = $(KIT_KLAYOUT)/tech/drc/rule_decks
+
+.PHONY: check_antenna_strict
+
+check_antenna_strict: $(STRICT_GDS)
+	mkdir -p $(STRICT_DIR)
+	sed -e 's/area(d) > 0.16 ? 1 : 0/0/; s/{ var =>/{ "d" => diode, var =>/; s/area(#{var})/area(d) > 0.16 ? 0 : &/' \
+		-e "s|^ *script_dir = .*|script_dir = '$(KIT_DRC)'|" $(KIT_DRC)/antenna.drc > $(STRICT_DIR)/strict.drc
+	@test $$(diff $(KIT_DRC)/antenna.drc $(STRICT_DIR)/strict.drc | grep -c '^>') -eq 4 || \
+		{ echo "FAIL antenna_strict: the kit's deck no longer takes the four edits"; exit 1; }
+	rm -f $(STRICT_DIR)/antenna.lyrdb
+	$(KLAYOUT) -b -r $(STRICT_DIR)/strict.drc -rd input=$(abspath $(STRICT_GDS)) -rd topcell=pearlite \
+		-rd report=$(abspath $(STRICT_DIR))/antenna.lyrdb > $(STRICT_DIR)/klayout.log 2>&1
+	status=0; $(PYTHON) scripts/check_antenna_strict.py $(STRICT_DIR)/antenna.lyrdb \
+		> $(STRICT_DIR)/summary.txt || status=1; cat $(STRICT_DIR)/summary.txt; exit $$status
+
 # ----------------------------------------------------------------------
 # Checks on known bad inputs
 # ----------------------------------------------------------------------
