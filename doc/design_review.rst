@@ -42,7 +42,7 @@ R4     serious    An sck-clocked reset             No sck reset synchronizer; th
                   synchronizer loses the first     shifter is cleared while rst_n   resets (write and read in the
                   two bits of the first SPI        is low or spi_cs_n high; least   first transaction 100 ns after
                   transaction after a reset.       time rst_n to spi_cs_n 100 ns.   rst_n rises).
-R5     serious    Case analysis on the mux         No case analysis on the          Sign-off timing of run r15,
+R5     serious    Case analysis on the mux         No case analysis on the          Sign-off timing of run r17,
                   enables removes the gating       enables; the idle source is      gated-clock group: both gates
                   checks.                          stopped at the mux output; the   are checked in every mode at
                                                    scan select acts ahead of the    slow, typical and fast. Worst
@@ -52,16 +52,16 @@ R5     serious    Case analysis on the mux         No case analysis on the      
 R6     serious    A scan mux at the clk_core       Scan select folded into the      Own skew and insertion
                   root and the late derate put     glitch-free mux; budget 3.33 ns  measurement from both pads in
                   insertion near 3.8 ns.           before derate; a rule-built      beam and standalone on the
-                                                   trunk with clock gates cloned    routed layout of run r15
+                                                   trunk with clock gates cloned    routed layout of run r17
                                                    among their registers.           (extracted, maximum and
-                                                                                    minimum RC): insertion 3.133
+                                                                                    minimum RC): insertion 3.132
                                                                                     ns slow and 1.345 ns fast,
-                                                                                    skew 0.377 and 0.166 ns.
+                                                                                    skew 0.379 and 0.167 ns.
 R7     serious    Rotated rings face the notch     Every SRAM unrotated (R0 or      CI floorplan check (macro
                   and their upright Metal4         MX), rings along horizontal      orientation and pin edge,
                   supplies cannot meet Metal5      core edges, Metal5 straps        8 SRAMs, 0 faults); sign-off
                   straps.                          across them.                     macros (11 of 11) and grid
-                                                                                    (11 of 11) in run r15.
+                                                                                    (11 of 11) in run r17.
 R8     minor      A 16-entry hit FIFO overflows    20 entries.                      Bench run standalone (32
                   on 32 leading then 32 trailing                                    leading then 32 trailing edges
                   edges.                                                            on both phases).
@@ -72,12 +72,12 @@ R10    minor      A switch away from a stopped     An activity detector on the n
                   clock never completes.           source clears the old enable
                                                    after 16 cycles.
 R11    minor      SRAM input hold is 0.85 to       Plan 300 to 600 hold-delay       make check_sram_hold on the
-                  1.38 ns at slow.                 cells, room at the pin edges.    final layout of run r15: 887
+                  1.38 ns at slow.                 cells, room at the pin edges.    final layout of run r17: 887
                                                                                     hold buffers and 3 ECO delay
                                                                                     cells at SRAM inputs, worst
                                                                                     SRAM input hold +0.051 ns at
                                                                                     fast (every mode); sign-off
-                                                                                    hold met in run r15.
+                                                                                    hold met in run r17.
 R12    minor      Pad slot count and receive       32 slots per side; the receive   CI floorplan check (pin
                   zone wording.                    zone takes the whole west edge   sides).
                                                    and the north edge's west half.
@@ -90,10 +90,10 @@ S2     serious    A fast local oscillator moves    Every 16 slots the reference 
                   the reference ahead of the       moves back to one slot after     (clk_local 1% fast for 60 us,
                   words, and the slowest           the newest word when it leads    no LATE count) and pairing
                   crossings are dropped.           by 2 slots or more.              (move-back probe).
-S3     serious    Asynchronous exceptions          In shift mode clk_local and      Sign-off timing of run r15 in
+S3     serious    Asynchronous exceptions          In shift mode clk_local and      Sign-off timing of run r17 in
                   between clk_local and clk_core   clk_core are one synchronous     shift mode: hold met at slow
                   in shift mode hide capture       family with no exception         (+0.163 ns), typical (+0.097)
-                  hold failures between trees.     between them.                    and fast (+0.041); shift-mode
+                  hold failures between trees.     between them.                    and fast (+0.042); shift-mode
                                                                                     hold repair in the clock tree
                                                                                     stage.
 S4     serious    The one-cycle pairing loop       The incoming edge's acceptance   Bench run datapath (trailing

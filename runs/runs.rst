@@ -30,10 +30,16 @@ r13   c5255ee  DRC of new fill   --       --        --       --        --     2,
 r14   4181fd8  route stage       -1.094   --        -0.046   0         0      2,400,884   r08_closure.rst
 r15   4181fd8  sign-off run      -0.241   -1.142    0.041    0         0      2,397,024   r08_closure.rst
 r16   87e23ef  sign-off run      0.085    0.000     0.042    0         0      2,396,854   r08_closure.rst
+r17   7aece87  whole run         0.085    0.000     0.042    0         0      2,396,854   r09_release.rst
+r18   7aece87  release run       0.085    0.000     0.042    --        0      2,396,854   r09_release.rst
+r19   923d77f  strict antenna    --       --        --       --        --     --          r09_release.rst
 ====  =======  ================  =======  ========  =======  ========  =====  ==========  =========================
 
 From r10 on, slacks are sign-off's, with extracted parasitics; its DRC
-column is the router's count. Runs r14 and r16 are timed in the route
+column is the router's count. Run r17 is ``make signoff`` from a clean
+checkout, and its databases equal run r16's; run r18 is the sign-off with
+the release bars on run r17's database; run r19 is the stricter antenna
+deck on run r17's GDS (one gate over, see the record). Runs r14 and r16 are timed in the route
 stage's own session for each mode and corner, which equals sign-off where
 both were run. Run r12 is run r11's routed database with
 the later ECO and finish stages, and run r13 is r12's with the mended fill
