@@ -93,7 +93,8 @@ routing session, the GDS with seal ring and fill, sign-off (run r17,
 SIGNOFF PASS from a clean checkout), release 1.0 (run r18) and the
 hand-off views of the released database (`make handoff`, 16 views read
 back). The landing checks (`make test`) pass on a clean clone of 7aece87
-(13 of 13 steps, 1,119 s).
+(13 of 13 steps, 1,119 s) and of ca4f0c4, which adds the stricter antenna
+check and the documents of this release (13 of 13 steps, 1,196 s).
 
 Open:
 
