@@ -63,33 +63,45 @@ $(KEYS)/%.key: FORCE
 include flow/synth.mk
 include flow/physical.mk
 include flow/handoff.mk
+include eco/eco1.mk
 
 # ----------------------------------------------------------------------
 # Sign-off
 # ----------------------------------------------------------------------
 
-# Rebuilds everything from the RTL to the GDS, runs the machine's sign-off
-# over every check and then the project's own checks on the final layout.
-# The sign-off verdict decides; the own checks stand beside it.
+# make signoff rebuilds release 1.0's layout from the RTL, applies ECO 1
+# to its final database (eco/eco1.mk), and runs the ECO's sign-off
+# configuration, the project's own checks on the ECO's layout and the
+# stricter antenna deck on its GDS. make signoff_1_0 runs release 1.0's own
+# configuration and checks on release 1.0's layout. The sign-off verdict
+# decides; the own checks stand beside it.
 SIGNOFF       ?= signoff
 SIGNOFF_FLAGS ?= --record
 
-.PHONY: signoff final_checks
+.PHONY: signoff signoff_1_0 signoff_eco1 final_checks
+
+signoff: signoff_eco1
 
 # The own checks run whatever the sign-off verdict, and the target fails
 # if either fails.
-signoff: $(BUILD)/6_final.gds
+signoff_1_0: $(BUILD)/6_final.gds
 	status=0; \
 	$(SIGNOFF) run signoff/pearlite.toml $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) final_checks || status=1; \
 	exit $$status
 
-final_checks: $(BUILD)/6_final.odb $(BUILD)/5_3_eco.odb
+# The project's checks on a final layout: release 1.0's by default, with
+# the route stage's parasitics; FINAL_DB and FINAL_SPEF (a folder holding
+# slow.spef and fast.spef) name another.
+FINAL_DB   ?= $(BUILD)/6_final.odb
+FINAL_SPEF ?= $(abspath $(BUILD))/eco
+
+final_checks: $(FINAL_DB) $(if $(filter $(abspath $(BUILD))/eco,$(FINAL_SPEF)),$(BUILD)/5_3_eco.odb,$(FINAL_SPEF)/slow.spef)
 	$(MAKE) check_floorplan
-	$(PYTHON_ODB) scripts/check_tm2_spacing.py $(BUILD)/6_final.odb
-	$(MAKE) check_signal_layers LAYER_DB=$(BUILD)/6_final.odb LAYER_FLAGS=--routed
-	$(MAKE) check_clocks CLOCK_DB=$(BUILD)/6_final.odb CLOCK_SPEF_DIR=$(abspath $(BUILD))/eco
-	$(MAKE) check_scan_shift SCAN_DB=$(BUILD)/6_final.odb
-	$(MAKE) check_sram_hold
-	$(MAKE) report_macro_inputs
+	$(PYTHON_ODB) scripts/check_tm2_spacing.py $(FINAL_DB)
+	$(MAKE) check_signal_layers LAYER_DB=$(FINAL_DB) LAYER_FLAGS=--routed
+	$(MAKE) check_clocks CLOCK_DB=$(FINAL_DB) CLOCK_SPEF_DIR=$(FINAL_SPEF)
+	$(MAKE) check_scan_shift SCAN_DB=$(FINAL_DB)
+	$(MAKE) check_sram_hold SRAM_DB=$(FINAL_DB) SRAM_SPEF=$(FINAL_SPEF)/fast.spef
+	$(MAKE) report_macro_inputs MACRO_DB=$(FINAL_DB) MACRO_SPEF=$(FINAL_SPEF)/slow.spef
 	$(MAKE) check_reset_x

@@ -2,13 +2,18 @@
 # handoff.mk    Hand-off views of the final database
 # ======================================================================
 
-.PHONY: handoff handoff_cases handoff_notch handoff_pin_table
+.PHONY: handoff handoff_1_0 handoff_cases handoff_notch handoff_pin_table
 
 HANDOFF         = $(BUILD)/handoff
 HANDOFF_THREADS = 2
 HANDOFF_SDC     = beam.sdc standalone.sdc shift.sdc functional.tcl environment.tcl
 
-export HANDOFF HANDOFF_THREADS
+# The layout that the views describe: ECO 1's database and GDS (release
+# 1.1) by default; make handoff_1_0 makes them from release 1.0's.
+HANDOFF_DB  ?= $(BUILD)/7_eco1.odb
+HANDOFF_GDS ?= $(BUILD)/7_eco1.gds
+
+export HANDOFF HANDOFF_THREADS HANDOFF_DB
 
 handoff_session = $(OPENROAD) -no_init -no_splash -threads $(HANDOFF_THREADS) -exit
 
@@ -21,14 +26,14 @@ handoff_session = $(OPENROAD) -no_init -no_splash -threads $(HANDOFF_THREADS) -e
 # flow script must never make the hand-off rebuild the layout that it
 # describes.
 handoff:
-	@for file in $(BUILD)/6_final.odb $(BUILD)/6_final.gds; do \
-		test -s $$file || { echo "FAIL  $$file missing or empty (make gds builds it)"; exit 1; }; \
+	@for file in $(HANDOFF_DB) $(HANDOFF_GDS); do \
+		test -s $$file || { echo "FAIL  $$file missing or empty (make gds or make eco1_gds builds it)"; exit 1; }; \
 	done
 	mkdir -p $(HANDOFF)/netlist $(HANDOFF)/liberty $(HANDOFF)/sdc $(HANDOFF)/logs
-	cp $(BUILD)/6_final.gds $(HANDOFF)/pearlite.gds
-	cmp $(BUILD)/6_final.gds $(HANDOFF)/pearlite.gds
+	cp $(HANDOFF_GDS) $(HANDOFF)/pearlite.gds
+	cmp $(HANDOFF_GDS) $(HANDOFF)/pearlite.gds
 	cd $(SDC_DIR) && cp $(HANDOFF_SDC) $(abspath $(HANDOFF))/sdc/
-	EXTRACT_DB=$(BUILD)/6_final.odb EXTRACT_DIR=$(HANDOFF)/spef EXTRACT_THREADS=$(HANDOFF_THREADS) \
+	EXTRACT_DB=$(HANDOFF_DB) EXTRACT_DIR=$(HANDOFF)/spef EXTRACT_THREADS=$(HANDOFF_THREADS) \
 		$(handoff_session) -log $(HANDOFF)/logs/extract.log $(FLOW_DIR)/extract.tcl
 	HANDOFF_STEP=physical $(handoff_session) -log $(HANDOFF)/logs/physical.log $(FLOW_DIR)/handoff.tcl
 	for corner in slow typ fast; do \
@@ -45,6 +50,9 @@ handoff:
 	cat $(HANDOFF)/logs/readback.log; \
 	echo "Hand-off views in $(abspath $(HANDOFF))"; \
 	exit $$status
+
+handoff_1_0:
+	$(MAKE) handoff HANDOFF_DB=$(BUILD)/6_final.odb HANDOFF_GDS=$(BUILD)/6_final.gds
 
 # ----------------------------------------------------------------------
 # Readback on bad views
@@ -69,18 +77,18 @@ handoff_cases:
 # ----------------------------------------------------------------------
 
 handoff_notch:
-	@test -s $(BUILD)/6_final.odb -a -s $(BUILD)/6_final.gds
+	@test -s $(HANDOFF_DB) -a -s $(HANDOFF_GDS)
 	mkdir -p $(HANDOFF)/logs
-	$(PYTHON_ODB) scripts/handoff_notch.py $(BUILD)/6_final.odb > $(HANDOFF)/logs/notch_database.log 2>&1 || \
+	$(PYTHON_ODB) scripts/handoff_notch.py $(HANDOFF_DB) > $(HANDOFF)/logs/notch_database.log 2>&1 || \
 		{ cat $(HANDOFF)/logs/notch_database.log; exit 1; }
 	cat $(HANDOFF)/logs/notch_database.log
 	set -- $$(awk '/^NOTCH/ {print $$2, $$3, $$4, $$5}' $(HANDOFF)/logs/notch_database.log) && \
-	$(PYTHON_EXE) scripts/handoff_read_gds.py $(BUILD)/6_final.gds --region $$1 $$2 $$3 $$4 \
+	$(PYTHON_EXE) scripts/handoff_read_gds.py $(HANDOFF_GDS) --region $$1 $$2 $$3 $$4 \
 		--layer-properties $(KIT_KLAYOUT)/tech/sg13g2.lyp > $(HANDOFF)/logs/notch_gds.log 2>&1 || \
 		{ cat $(HANDOFF)/logs/notch_gds.log; exit 1; }
 	cat $(HANDOFF)/logs/notch_gds.log
 
 handoff_pin_table:
-	@test -s $(BUILD)/6_final.odb
+	@test -s $(HANDOFF_DB)
 	$(PYTHON_ODB) scripts/handoff_pin_table.py --pin-order flow/pin_order.txt \
-		--update doc/integration.rst $(BUILD)/6_final.odb
+		--update doc/integration.rst $(HANDOFF_DB)

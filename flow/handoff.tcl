@@ -15,7 +15,7 @@ set step    $::env(HANDOFF_STEP)
 # ----------------------------------------------------------------------
 
 if {$step eq "physical"} {
-  read_db $::env(BUILD)/6_final.odb
+  read_db $::env(HANDOFF_DB)
   set block [ord::get_db_block]
 
   # The notch keep-out is a set of routing obstructions in the database,
@@ -95,7 +95,7 @@ foreach macro {RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_512x16_c2_bm_bist} 
   read_liberty $::env(SRAM_DIR)/lib/${macro}_$sram_corner.lib
 }
 
-read_db $::env(BUILD)/6_final.odb
+read_db $::env(HANDOFF_DB)
 read_spef $handoff/spef/$parasitics.spef
 
 # The board driver's delay stays out of the model, because the user's

@@ -183,25 +183,32 @@ report_macro_inputs: $(MACRO_DB)
 # gives a gate no credit for a diode that joins it only through a higher
 # metal, and counts a net with a diode of over 0.16 um2 as protected. It
 # finds gates whose ratio the kit's deck passes, such as SRAM inputs whose
-# abstract hides the macro's own metal. About 40 minutes on one thread; not
-# part of final_checks (see the README's open items).
-STRICT_GDS ?= $(BUILD)/6_final.gds
-STRICT_DIR  = $(BUILD)/reports/antenna_strict
-KIT_DRC     = $(KIT_KLAYOUT)/tech/drc/rule_decks
+# abstract hides the macro's own metal. The copy marks every gate from a
+# cumulative ratio of STRICT_MARK (150) up, so that the gates close to the
+# rule are listed, and the check fails on a gate over STRICT_LIMIT (200,
+# the rule). About 40 minutes on one thread.
+STRICT_GDS   ?= $(BUILD)/6_final.gds
+STRICT_DIR   ?= $(BUILD)/reports/antenna_strict
+STRICT_MARK  ?= 150
+STRICT_LIMIT ?= 200
+KIT_DRC       = $(KIT_KLAYOUT)/tech/drc/rule_decks
 
 .PHONY: check_antenna_strict
 
 check_antenna_strict: $(STRICT_GDS)
 	mkdir -p $(STRICT_DIR)
 	sed -e 's/area(d) > 0.16 ? 1 : 0/0/; s/{ var =>/{ "d" => diode, var =>/; s/area(#{var})/area(d) > 0.16 ? 0 : &/' \
-		-e "s|^ *script_dir = .*|script_dir = '$(KIT_DRC)'|" $(KIT_DRC)/antenna.drc > $(STRICT_DIR)/strict.drc
-	@test $$(diff $(KIT_DRC)/antenna.drc $(STRICT_DIR)/strict.drc | grep -c '^>') -eq 4 || \
-		{ echo "FAIL antenna_strict: the kit's deck no longer takes the four edits"; exit 1; }
+		-e "s|^ *script_dir = .*|script_dir = '$(KIT_DRC)'|" \
+		-e "s|^ant_b_ratio = drc_rules\['Ant_b'\].to_f *$$|ant_b_ratio = $(STRICT_MARK).to_f|" \
+		$(KIT_DRC)/antenna.drc > $(STRICT_DIR)/strict.drc
+	@test $$(diff $(KIT_DRC)/antenna.drc $(STRICT_DIR)/strict.drc | grep -c '^>') -eq 5 || \
+		{ echo "FAIL antenna_strict: the kit's deck no longer takes the five edits"; exit 1; }
 	rm -f $(STRICT_DIR)/antenna.lyrdb
 	$(KLAYOUT) -b -r $(STRICT_DIR)/strict.drc -rd input=$(abspath $(STRICT_GDS)) -rd topcell=pearlite \
 		-rd report=$(abspath $(STRICT_DIR))/antenna.lyrdb > $(STRICT_DIR)/klayout.log 2>&1
 	status=0; $(PYTHON) scripts/check_antenna_strict.py $(STRICT_DIR)/antenna.lyrdb \
-		> $(STRICT_DIR)/summary.txt || status=1; cat $(STRICT_DIR)/summary.txt; exit $$status
+		--mark $(STRICT_MARK) --limit $(STRICT_LIMIT) > $(STRICT_DIR)/summary.txt || status=1; \
+		cat $(STRICT_DIR)/summary.txt; exit $$status
 
 # ----------------------------------------------------------------------
 # Checks on known bad inputs

@@ -9,11 +9,12 @@
 # gate only through a higher metal, so it finds gates whose metal ratio the
 # kit's own deck passes. Each marker is a gate polygon with the net's
 # ratios up to the checked layer; the check reports the largest cumulative
-# ratio (sum_m1_*) of every marker and fails when one exceeds the
-# tolerance (220, against the rule's 200), or when the report is missing,
-# empty of a summary or cannot be parsed.
+# ratio (sum_m1_*) of every marker and fails when one exceeds the limit
+# (the rule's 200), or when the report is missing, empty of a summary or
+# cannot be parsed. The deck copy marks gates from --mark (150) up, so the
+# gates near the rule are listed and counted as well.
 #
-# Usage: check_antenna_strict.py REPORT.lyrdb [--limit 220]
+# Usage: check_antenna_strict.py REPORT.lyrdb [--mark 150] [--limit 200]
 
 import argparse
 import sys
@@ -23,7 +24,8 @@ import xml.etree.ElementTree as ET
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("report")
-    parser.add_argument("--limit", type=float, default=220.0)
+    parser.add_argument("--mark", type=float, default=150.0)
+    parser.add_argument("--limit", type=float, default=200.0)
     args = parser.parse_args()
 
     try:
@@ -67,13 +69,19 @@ def main():
             gate["ratio"], gate["sum"] = ratio, name
 
     print(f"antenna_strict: {len(items)} markers on {len(gates)} gate polygons, "
-          f"tolerance {args.limit:g}")
+          f"marked from {args.mark:g}, limit {args.limit:g}")
     over = 0
     for polygon, gate in sorted(gates.items(), key=lambda pair: -pair[1]["ratio"]):
+        if gate["ratio"] < args.mark:
+            print(f"FAIL antenna_strict: marker at {gate['ratio']:.1f}, below the marking "
+                  f"ratio {args.mark:g}: the deck was not made with it")
+            return 1
         flag = "over" if gate["ratio"] > args.limit else "within"
         over += gate["ratio"] > args.limit
         print(f"  {flag:6s} {gate['ratio']:8.1f} ({gate['sum']})  gate {polygon}  "
               f"rules {', '.join(sorted(set(gate['rules'])))}")
+    print(f"antenna_strict: {len(gates)} gate polygons at or over {args.mark:g}, "
+          f"{over} over {args.limit:g}")
     if over:
         print(f"FAIL antenna_strict: {over} gate polygons over {args.limit:g}")
         return 1

@@ -26,7 +26,7 @@ foreach macro {RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_512x16_c2_bm_bist} 
   read_liberty $::env(SRAM_DIR)/lib/${macro}_$sram_corner.lib
 }
 
-read_db $::env(BUILD)/6_final.odb
+read_db $::env(HANDOFF_DB)
 read_spef $handoff/spef/$parasitics.spef
 
 set ::clock_tree_built 1
