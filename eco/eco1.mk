@@ -101,7 +101,7 @@ eco1_net_report: $(ECO1).odb $(ECO1_SPEF)/slow.spef $(BUILD)/5_3_eco.odb
 # any of the three fails.
 signoff_eco1: $(ECO1).gds $(ECO1_SPEF)/slow.spef
 	status=0; \
-	$(MAKE) check_antenna_strict STRICT_GDS=$(ECO1).gds STRICT_DIR=$(BUILD)/reports/antenna_strict_eco1 \
+	$(MAKE) check_antenna_strict STRICT_GDS=$(ECO1).gds STRICT_DB=$(ECO1).odb STRICT_DIR=$(BUILD)/reports/antenna_strict_eco1 \
 		> $(BUILD)/antenna_strict_eco1.log 2>&1 & strict=$$!; \
 	$(SIGNOFF) run signoff/pearlite-eco1.toml $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) final_checks FINAL_DB=$(ECO1).odb FINAL_SPEF=$(ECO1_SPEF) || status=1; \

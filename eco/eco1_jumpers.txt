@@ -46,3 +46,67 @@ AFTER
       NEW Metal3 ( 1259640 2520840 ) ( 1260360 * )
       NEW Metal2 ( 1440960 2436000 ) RECT ( -100 -570 100 0 )
 END
+
+NET net34895 PIN u_core.u_quadrant_0.u_ring.u_sram/A_ADDR[6]
+BEFORE
+      + ROUTED Metal2 ( 1284615 2520840 ) ( * 2521390 0 )
+      NEW Metal2 ( 1284615 2520840 ) ( 1285440 * )
+      NEW Metal2 ( 1285440 2516220 ) ( * 2520840 )
+      NEW Metal3 ( 1285440 2516220 ) ( 1395360 * )
+      NEW Metal3 ( 1395360 2452380 ) ( 1396800 * )
+      NEW Metal4 ( 1395360 2452380 ) ( * 2516220 )
+      NEW Metal2 ( 1285440 2516220 ) Via2_YX
+      NEW Metal3 ( 1395360 2516220 ) Via3_XY
+      NEW Metal3 ( 1395360 2452380 ) Via3_XY
+      NEW Metal1 ( 1396800 2452380 ) Via1_YY
+      NEW Metal2 ( 1396800 2452380 ) Via2_YX
+      NEW Metal2 ( 1396800 2452380 ) RECT ( -100 -570 100 0 )
+AFTER
+      + ROUTED Metal2 ( 1284615 2520840 ) ( * 2521390 0 )
+      NEW Metal2 ( 1284615 2520840 ) ( 1285440 * )
+      NEW Metal4 ( 1285440 2516220 ) ( * 2520840 )
+      NEW Metal3 ( 1285440 2516220 ) ( 1395360 * )
+      NEW Metal3 ( 1395360 2452380 ) ( 1396800 * )
+      NEW Metal4 ( 1395360 2452380 ) ( * 2516220 )
+      NEW Metal3 ( 1285440 2516220 ) Via3_XY
+      NEW Metal3 ( 1395360 2516220 ) Via3_XY
+      NEW Metal3 ( 1395360 2452380 ) Via3_XY
+      NEW Metal1 ( 1396800 2452380 ) Via1_YY
+      NEW Metal2 ( 1396800 2452380 ) Via2_YX
+      NEW Metal2 ( 1285440 2520840 ) Via2_YX
+      NEW Metal3 ( 1285440 2520840 ) Via3_XY
+      NEW Metal3 ( 1285080 2520840 ) ( 1285800 * )
+      NEW Metal2 ( 1396800 2452380 ) RECT ( -100 -570 100 0 )
+END
+
+NET net36903 PIN u_core.u_quadrant_2.u_slew.u_sram/A_ADDR[7]
+BEFORE
+      + ROUTED Metal4 ( 1841280 910140 ) ( * 925680 )
+      NEW Metal2 ( 1743190 951720 ) ( * 952690 0 )
+      NEW Metal2 ( 1743190 951720 ) ( 1743360 * )
+      NEW Metal2 ( 1743360 925680 ) ( * 951720 )
+      NEW Metal3 ( 1743360 925680 ) ( 1841280 * )
+      NEW Metal1 ( 1841280 910140 ) Via1_XY
+      NEW Metal2 ( 1841280 910140 ) Via2_YX
+      NEW Metal3 ( 1841280 910140 ) Via3_XY
+      NEW Metal3 ( 1841280 925680 ) Via3_XY
+      NEW Metal2 ( 1743360 925680 ) Via2_YX
+      NEW Metal2 ( 1841280 910140 ) RECT ( -100 -570 100 0 )
+      NEW Metal3 ( 1841280 910140 ) RECT ( -570 -100 0 100 )
+AFTER
+      + ROUTED Metal4 ( 1841280 910140 ) ( * 925680 )
+      NEW Metal2 ( 1743190 951720 ) ( * 952690 0 )
+      NEW Metal2 ( 1743190 951720 ) ( 1743360 * )
+      NEW Metal4 ( 1743360 925680 ) ( * 951720 )
+      NEW Metal3 ( 1743360 925680 ) ( 1841280 * )
+      NEW Metal1 ( 1841280 910140 ) Via1_XY
+      NEW Metal2 ( 1841280 910140 ) Via2_YX
+      NEW Metal3 ( 1841280 910140 ) Via3_XY
+      NEW Metal3 ( 1841280 925680 ) Via3_XY
+      NEW Metal3 ( 1743360 925680 ) Via3_XY
+      NEW Metal2 ( 1743360 951720 ) Via2_YX
+      NEW Metal3 ( 1743360 951720 ) Via3_XY
+      NEW Metal3 ( 1743000 951720 ) ( 1743720 * )
+      NEW Metal2 ( 1841280 910140 ) RECT ( -100 -570 100 0 )
+      NEW Metal3 ( 1841280 910140 ) RECT ( -570 -100 0 100 )
+END

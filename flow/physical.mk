@@ -188,6 +188,7 @@ report_macro_inputs: $(MACRO_DB)
 # rule are listed, and the check fails on a gate over STRICT_LIMIT (200,
 # the rule). About 40 minutes on one thread.
 STRICT_GDS   ?= $(BUILD)/6_final.gds
+STRICT_DB    ?= $(BUILD)/6_final.odb
 STRICT_DIR   ?= $(BUILD)/reports/antenna_strict
 STRICT_MARK  ?= 150
 STRICT_LIMIT ?= 200
@@ -195,7 +196,11 @@ KIT_DRC       = $(KIT_KLAYOUT)/tech/drc/rule_decks
 
 .PHONY: check_antenna_strict
 
-check_antenna_strict: $(STRICT_GDS)
+# The gates that the copy marks inside an SRAM are named by the SRAM pin
+# behind them (scripts/antenna_gate_pins.py, with the pin boxes of
+# STRICT_DB, the database that the GDS was made from). The console shows
+# the gates over the limit and the counts; summary.txt lists every gate.
+check_antenna_strict: $(STRICT_GDS) $(STRICT_DB)
 	mkdir -p $(STRICT_DIR)
 	sed -e 's/area(d) > 0.16 ? 1 : 0/0/; s/{ var =>/{ "d" => diode, var =>/; s/area(#{var})/area(d) > 0.16 ? 0 : &/' \
 		-e "s|^ *script_dir = .*|script_dir = '$(KIT_DRC)'|" \
@@ -206,9 +211,13 @@ check_antenna_strict: $(STRICT_GDS)
 	rm -f $(STRICT_DIR)/antenna.lyrdb
 	$(KLAYOUT) -b -r $(STRICT_DIR)/strict.drc -rd input=$(abspath $(STRICT_GDS)) -rd topcell=pearlite \
 		-rd report=$(abspath $(STRICT_DIR))/antenna.lyrdb > $(STRICT_DIR)/klayout.log 2>&1
+	$(PYTHON_ODB) scripts/sram_pin_boxes.py $(STRICT_DB) > $(STRICT_DIR)/pin_boxes.txt
 	status=0; $(PYTHON) scripts/check_antenna_strict.py $(STRICT_DIR)/antenna.lyrdb \
 		--mark $(STRICT_MARK) --limit $(STRICT_LIMIT) > $(STRICT_DIR)/summary.txt || status=1; \
-		cat $(STRICT_DIR)/summary.txt; exit $$status
+	$(PYTHON_EXE) scripts/antenna_gate_pins.py $(STRICT_GDS) $(STRICT_DIR)/antenna.lyrdb \
+		$(STRICT_DIR)/pin_boxes.txt > $(STRICT_DIR)/gate_pins.txt || status=1; \
+	grep -v '^  within' $(STRICT_DIR)/summary.txt; grep -v 'outside the macros$$' $(STRICT_DIR)/gate_pins.txt; \
+	exit $$status
 
 # ----------------------------------------------------------------------
 # Checks on known bad inputs
