@@ -200,14 +200,17 @@ KIT_DRC       = $(KIT_KLAYOUT)/tech/drc/rule_decks
 # behind them (scripts/antenna_gate_pins.py, with the pin boxes of
 # STRICT_DB, the database that the GDS was made from). The console shows
 # the gates over the limit and the counts; summary.txt lists every gate.
+# The copy of the deck that marks from ratio $(1), written to $(2)
+strict_deck = sed -e 's/area(d) > 0.16 ? 1 : 0/0/; s/{ var =>/{ "d" => diode, var =>/; s/area(\#{var})/area(d) > 0.16 ? 0 : &/' \
+		-e "s|^ *script_dir = .*|script_dir = '$(KIT_DRC)'|" \
+		-e "s|^ant_b_ratio = drc_rules\['Ant_b'\].to_f *$$|ant_b_ratio = $(1).to_f|" \
+		$(KIT_DRC)/antenna.drc > $(2) && \
+	{ test $$(diff $(KIT_DRC)/antenna.drc $(2) | grep -c '^>') -eq 5 || \
+		{ echo "FAIL antenna_strict: the kit's deck no longer takes the five edits"; exit 1; }; }
+
 check_antenna_strict: $(STRICT_GDS) $(STRICT_DB)
 	mkdir -p $(STRICT_DIR)
-	sed -e 's/area(d) > 0.16 ? 1 : 0/0/; s/{ var =>/{ "d" => diode, var =>/; s/area(#{var})/area(d) > 0.16 ? 0 : &/' \
-		-e "s|^ *script_dir = .*|script_dir = '$(KIT_DRC)'|" \
-		-e "s|^ant_b_ratio = drc_rules\['Ant_b'\].to_f *$$|ant_b_ratio = $(STRICT_MARK).to_f|" \
-		$(KIT_DRC)/antenna.drc > $(STRICT_DIR)/strict.drc
-	@test $$(diff $(KIT_DRC)/antenna.drc $(STRICT_DIR)/strict.drc | grep -c '^>') -eq 5 || \
-		{ echo "FAIL antenna_strict: the kit's deck no longer takes the five edits"; exit 1; }
+	$(call strict_deck,$(STRICT_MARK),$(STRICT_DIR)/strict.drc)
 	rm -f $(STRICT_DIR)/antenna.lyrdb
 	$(KLAYOUT) -b -r $(STRICT_DIR)/strict.drc -rd input=$(abspath $(STRICT_GDS)) -rd topcell=pearlite \
 		-rd report=$(abspath $(STRICT_DIR))/antenna.lyrdb > $(STRICT_DIR)/klayout.log 2>&1

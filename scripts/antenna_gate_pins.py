@@ -12,8 +12,11 @@
 # macros are counted and listed, not traced. A gate inside a macro that
 # reaches no listed pin fails the run.
 #
+# With --layers, each named gate's line also gives the marker's ratio of
+# every layer (m1 to tm2) and the cumulative ratios.
+#
 # Usage (KLayout's Python):
-#   antenna_gate_pins.py GDS REPORT.lyrdb PIN_BOXES.txt [--window 120]
+#   antenna_gate_pins.py GDS REPORT.lyrdb PIN_BOXES.txt [--window 120] [--layers]
 
 import argparse
 import sys
@@ -27,20 +30,34 @@ LAYERS = {"poly": (5, 0), "cont": (6, 0), "m1": (8, 0), "v1": (19, 0), "m2": (10
 
 
 def gate_polygons(report):
+    """Gate polygon -> (largest cumulative ratio, that marker's values)."""
     root = ET.parse(report).getroot()
     gates = {}
     for item in root.find("items"):
-        polygon, ratio = None, 0.0
+        polygon, ratio, values = None, 0.0, {}
         for value in item.find("values"):
             text = (value.text or "").strip()
             if text.startswith("polygon:"):
                 polygon = text.split(":", 1)[1].strip()
-            elif text.startswith("[#sum_"):
-                ratio = max(ratio, float(text.split(":", 1)[1]))
+            elif text.startswith("[#"):
+                name, number = text[2:].split("]", 1)
+                values[name] = float(number.split(":", 1)[1])
+                if name.startswith("sum_"):
+                    ratio = max(ratio, values[name])
         if polygon is None:
             sys.exit(f"FAIL  antenna_gate_pins: marker without polygon in {report}")
-        gates[polygon] = max(gates.get(polygon, 0.0), ratio)
+        if polygon not in gates or ratio > gates[polygon][0]:
+            gates[polygon] = (ratio, values)
     return gates
+
+
+LAYER_ORDER = ["m1", "m2", "m3", "m4", "m5", "tm1", "tm2"]
+
+
+def layer_text(values):
+    parts = [f"{name} {values[name + '_ratio']:.1f}" for name in LAYER_ORDER if name + "_ratio" in values]
+    sums = [f"{name} {value:.1f}" for name, value in values.items() if name.startswith("sum_")]
+    return "  layers " + ", ".join(parts) + "  cumulative " + ", ".join(sums)
 
 
 def main():
@@ -49,6 +66,7 @@ def main():
     parser.add_argument("report")
     parser.add_argument("pin_boxes")
     parser.add_argument("--window", type=float, default=120.0)
+    parser.add_argument("--layers", action="store_true")
     args = parser.parse_args()
 
     pins, macros = [], []
@@ -71,7 +89,7 @@ def main():
 
     gates = gate_polygons(args.report)
     failed, outside = 0, 0
-    for text, ratio in sorted(gates.items(), key=lambda pair: -pair[1]):
+    for text, (ratio, values) in sorted(gates.items(), key=lambda pair: -pair[1][0]):
         polygon = kdb.DPolygon([kdb.DPoint(*map(float, point.split(",")))
                                 for point in text.strip("()").split(";")])
         centre = polygon.bbox().center()
@@ -114,7 +132,8 @@ def main():
             failed += 1
             continue
         for name, net_name in found:
-            print(f"gate {text}  ratio {ratio:7.1f}  pin {name}  net {net_name}")
+            print(f"gate {text}  ratio {ratio:7.1f}  pin {name}  net {net_name}"
+                  + (layer_text(values) if args.layers else ""))
     if failed:
         print(f"FAIL  antenna_gate_pins: {failed} gates without a pin")
         return 1
