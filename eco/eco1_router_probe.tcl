@@ -6,9 +6,10 @@
 # new session on a routed database, leaves the routing alone, which would
 # let an ECO reroute only the nets that it changes. Run on ECO 1's database
 # (run r22 in runs/runs.rst) it kept the routing of all but 95 of 87,141
-# nets, among them the three redrawn nets (statement order only), dropped
-# the TAPER of 21 clock nets with a non-default rule, and ended with 193
-# Metal1 to Metal3 spacing violations that its later passes did not mend.
+# nets: it wrote the three redrawn nets in another order of statements,
+# dropped the TAPER of 21 clock nets with a non-default rule and rerouted
+# 71, and it ended with 193 Metal1 to Metal3 spacing violations that its
+# later passes did not mend.
 # ECO 1 is therefore drawn (eco1.py) and no router runs on it.
 #
 #   PROBE_DB=build/pearlite/7_eco1.odb PROBE_DIR=folder openroad -exit eco/eco1_router_probe.tcl

@@ -222,6 +222,24 @@ check_antenna_strict: $(STRICT_GDS) $(STRICT_DB)
 	grep -v '^  within' $(STRICT_DIR)/summary.txt; grep -v 'outside the macros$$' $(STRICT_DIR)/gate_pins.txt; \
 	exit $$status
 
+# The naming of SRAM pins behind marked gates, on a bad pin list: the
+# report and pin boxes of an earlier make check_antenna_strict, with the
+# box of the first named pin taken out. The gates behind it must then fail
+# for reaching no listed pin.
+.PHONY: check_antenna_gate_pins_cases
+
+check_antenna_gate_pins_cases:
+	@test -s $(STRICT_DIR)/antenna.lyrdb -a -s $(STRICT_DIR)/gate_pins.txt || \
+		{ echo "FAIL  no report of make check_antenna_strict in $(STRICT_DIR)"; exit 1; }
+	mkdir -p $(CASES)
+	pin=$$(sed -n 's/.* pin \([^ ]*\) .*/\1/p' $(STRICT_DIR)/gate_pins.txt | head -n 1) && \
+	test -n "$$pin" && \
+	grep -v -F "pin $$pin " $(STRICT_DIR)/pin_boxes.txt > $(CASES)/gate_pins_missing_box.txt && \
+	if $(PYTHON_EXE) scripts/antenna_gate_pins.py $(STRICT_GDS) $(STRICT_DIR)/antenna.lyrdb \
+		$(CASES)/gate_pins_missing_box.txt > $(CASES)/gate_pins_missing_box.log 2>&1; then exit 1; fi && \
+	grep '^FAIL  gate .*reaches no listed pin' $(CASES)/gate_pins_missing_box.log && \
+	grep '^FAIL  antenna_gate_pins: [0-9]* gates without a pin' $(CASES)/gate_pins_missing_box.log
+
 # ----------------------------------------------------------------------
 # Checks on known bad inputs
 # ----------------------------------------------------------------------
