@@ -22,7 +22,7 @@ SHOWN = {(10, 0), (29, 0), (30, 0), (49, 0), (50, 0)}
 
 
 def nets_of(patch):
-    """Net, pin and the AFTER routing's points, from the patch file."""
+    """Net, pin and the AFTER routing's segments (layer, points), from the patch."""
     nets, current, section = [], None, None
     with open(patch) as handle:
         for line in handle:
@@ -30,16 +30,21 @@ def nets_of(patch):
             if not words or words[0].startswith("#"):
                 continue
             if words[0] == "NET":
-                current = {"net": words[1], "pin": words[3], "points": []}
+                current = {"net": words[1], "pin": words[3], "segments": []}
             elif words[0] in ("BEFORE", "AFTER"):
                 section = words[0]
             elif words[0] == "END":
                 nets.append(current)
                 current = None
             elif section == "AFTER" and current is not None:
+                layer = words[2] if words[0] == "+" else words[1]
+                points, last = [], None
                 for x, y in re.findall(r"\( (\d+|\*) (\d+|\*)", line):
-                    if x != "*" and y != "*":
-                        current["points"].append((int(x) / 1000, int(y) / 1000))
+                    x = last[0] if x == "*" else int(x) / 1000
+                    y = last[1] if y == "*" else int(y) / 1000
+                    points.append((x, y))
+                    last = (x, y)
+                current["segments"].append((layer, points))
     if not nets:
         sys.exit(f"FAIL  eco1_pictures: no NET in {patch}")
     return nets
@@ -69,9 +74,14 @@ def main():
     patch, before, after, properties, out_dir = sys.argv[1:]
     os.makedirs(out_dir, exist_ok=True)
     for entry in nets_of(patch):
-        # The SRAM end: the AFTER text's highest point is the pin.
-        x, y = max(entry["points"], key=lambda point: point[1])
-        box = kdb.DBox(x - 8, y - 9, x + 8, y + 3)
+        # The SRAM end: the AFTER text's highest point is the pin. The
+        # window holds the Metal4 legs within 2 um of it in x.
+        points = [point for layer, segment in entry["segments"] for point in segment]
+        x, y = max(points, key=lambda point: point[1])
+        legs = [point[1] for layer, segment in entry["segments"] if layer == "Metal4"
+                for point in segment if abs(point[0] - x) < 2]
+        bottom = min(legs + [y - 6]) - 3
+        box = kdb.DBox(x - 8, bottom, x + 8, y + 3)
         name = re.sub(r"[^A-Za-z0-9]+", "_", entry["pin"].replace("u_core.", "")).strip("_")
         for label, gds in (("before", before), ("after", after)):
             path = os.path.join(out_dir, f"eco1_{name}_{label}.png")
