@@ -100,4 +100,19 @@ S4     serious    The one-cycle pairing loop       The incoming edge's acceptanc
                   needs the time compare, or a     bounds are computed one stage    500, leading 900, trailing
                   later edge on the same channel   ahead and compared in parallel   950 pairs with width 50);
                   is lost.                         in the loop.                     placed timing of the loop.
+E1     serious    On release 1.0's layout a long   ECO 1 on release 1.0's final     make signoff of run r23: the
+                  Metal3 run reaches quadrant 0's  database: a Metal4 jumper at     stricter deck on the ECO's GDS
+                  ring SRAM input A_ADDR[5]        the SRAM end of each SRAM input  finds no gate over 200, and
+                  before its driver's diffusion    net over 180 by the stricter     the three inputs fall to 69.5,
+                  does; the stricter antenna deck  deck (A_ADDR[5] and A_ADDR[6]    75.2 and 65.2 (run r22, marked
+                  gives a cumulative ratio of      of quadrant 0's ring SRAM,       from 50); sign-off of the ECO
+                  241.3 against the rule's 200     A_ADDR[7] of quadrant 2's slew   (frozen against release 1.0,
+                  (run r19); A_ADDR[6] (188.6)     SRAM), so that the long Metal3   3 nets redrawn), kit DRC and
+                  and quadrant 2's slew SRAM       joins the gate only on Metal4,   LVS in run r23.
+                  A_ADDR[7] (188.0) are close      with the driver (metal-only).
+                  (run r20).
 =====  =========  ===============================  ===============================  ==============================
+
+Item E1 is not a finding of the plan reviews: the project's own stricter
+antenna check found it on the released layout, and it is listed here with
+the same columns.

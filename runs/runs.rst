@@ -33,13 +33,26 @@ r16   87e23ef  sign-off run      0.085    0.000     0.042    0         0      2,
 r17   7aece87  whole run         0.085    0.000     0.042    0         0      2,396,854   r09_release.rst
 r18   7aece87  release run       0.085    0.000     0.042    --        0      2,396,854   r09_release.rst
 r19   923d77f  strict antenna    --       --        --       --        --     --          r09_release.rst
+r20   17f7131  strict antenna    --       --        --       --        --     --          r10_eco1.rst
+r21   17f7131  ECO trial         0.085    0.000     0.042    --        0      2,396,854   r10_eco1.rst
+r22   7bdb0b8  ECO checks        --       --        --       --        --     --          r10_eco1.rst
+r23   7bdb0b8  whole run, ECO 1  TBD      TBD       TBD      --        0      2,396,854   r10_eco1.rst
+r24   7bdb0b8  release run       TBD      TBD       TBD      --        0      2,396,854   r10_eco1.rst
 ====  =======  ================  =======  ========  =======  ========  =====  ==========  =========================
 
 From r10 on, slacks are sign-off's, with extracted parasitics; its DRC
 column is the router's count. Run r17 is ``make signoff`` from a clean
 checkout, and its databases equal run r16's; run r18 is the sign-off with
 the release bars on run r17's database; run r19 is the stricter antenna
-deck on run r17's GDS (one gate over, see the record). Runs r14 and r16 are timed in the route
+deck on run r17's GDS (one gate over, see the record). Run r20 is the
+stricter deck, marking from 150, on run r17's GDS; runs r21 and r22 are
+trials of ECO 1 on a copy of run r17's build folder (r21 the jumper on one
+net with a full sign-off run, r22 the three jumpers with the project's
+checks, the deck marked from 150 and from 50, and the router probe); run
+r23   7bdb0b8  whole run, ECO 1  TBD      TBD       TBD      --        0      2,396,854   r10_eco1.rst
+sign-off with the release bars on run r23's database. From r21 on, the
+overflow column is empty because the ECO runs no router, and the DRC
+column is the sign-off's router_violations figure. Runs r14 and r16 are timed in the route
 stage's own session for each mode and corner, which equals sign-off where
 both were run. Run r12 is run r11's routed database with
 the later ECO and finish stages, and run r13 is r12's with the mended fill
