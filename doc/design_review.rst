@@ -16,7 +16,9 @@ failing case, its severity, the fix taken into the specification, and the
 bench run or flow run that covers it. Bench runs are named by their plusargs
 (the Pearlite-L0T verification plan, section Runs); flow runs by their
 name in runs/runs.rst. A cover marked open has not yet been run on the
-final layout, and the README lists it.
+final layout, and the README lists it. Covers that name run r17 (release 1.0)
+were run again on release 1.1's layout, ECO 1 included, in run r23, with
+the same figures.
 
 2 Findings
 ==========

@@ -36,7 +36,7 @@ r19   923d77f  strict antenna    --       --        --       --        --     --
 r20   17f7131  strict antenna    --       --        --       --        --     --          r10_eco1.rst
 r21   17f7131  ECO trial         0.085    0.000     0.042    --        0      2,396,854   r10_eco1.rst
 r22   7bdb0b8  ECO checks        --       --        --       --        --     --          r10_eco1.rst
-r23   7bdb0b8  whole run, ECO 1  TBD      TBD       TBD      --        0      2,396,854   r10_eco1.rst
+r23   7bdb0b8  whole run, ECO 1  0.085    0.000     0.042    --        0      2,396,854   r10_eco1.rst
 r24   7bdb0b8  release run       TBD      TBD       TBD      --        0      2,396,854   r10_eco1.rst
 ====  =======  ================  =======  ========  =======  ========  =====  ==========  =========================
 
@@ -49,7 +49,7 @@ stricter deck, marking from 150, on run r17's GDS; runs r21 and r22 are
 trials of ECO 1 on a copy of run r17's build folder (r21 the jumper on one
 net with a full sign-off run, r22 the three jumpers with the project's
 checks, the deck marked from 150 and from 50, and the router probe); run
-r23   7bdb0b8  whole run, ECO 1  TBD      TBD       TBD      --        0      2,396,854   r10_eco1.rst
+r23   7bdb0b8  whole run, ECO 1  0.085    0.000     0.042    --        0      2,396,854   r10_eco1.rst
 sign-off with the release bars on run r23's database. From r21 on, the
 overflow column is empty because the ECO runs no router, and the DRC
 column is the sign-off's router_violations figure. Runs r14 and r16 are timed in the route

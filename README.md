@@ -22,7 +22,10 @@ to 171.2, and no gate of the chip is over the rule of 200 (run r23). `make signo
 into an empty build folder (run r23, eight threads) rebuilt release 1.0's
 final database from the RTL (byte for byte equal to run r17's), applied
 ECO 1 in a session of its own, and signed off the ECO's layout with
-`signoff/pearlite-eco1.toml`: **TBD-VERDICT**. `signoff run
+`signoff/pearlite-eco1.toml`: **SIGNOFF PASS** `pearlite-eco1`, 30 checks
+passed (frozen 15 of 15 against release 1.0's final database, goals 9
+of 9, kit DRC 3 of 3, LVS 22 of 22), and make signoff ended without error
+after 3 hours 26 minutes. `signoff run
 signoff/pearlite-eco1.toml --release` on the same checkout and database
 (run r24) ended **TBD-RELEASE**. The stricter antenna deck on the ECO's GDS
 found no gate over 200, the project's final checks passed on the ECO's
