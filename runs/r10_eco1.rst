@@ -387,7 +387,51 @@ found for release 1.0.
 7 Run r24: release 1.1
 ======================
 
-TBD-RELEASE-SECTION
+Run r24 was ``signoff run signoff/pearlite-eco1.toml --release -j 6 --out
+build/signoff/release`` in run r23's checkout and on its database,
+started at 23:57, once run r23's sign-off had written its record to
+runs/signoff.csv (67 minutes). It ended:
+
+::
+
+    PASS  lock         1 of 1 items passed
+    PASS  design       14 of 14 items passed
+    PASS  bench        18 of 18 items passed
+    PASS  size         2 of 2 items passed
+    PASS  placement    3 of 3 items passed
+    PASS  antenna      1 of 1 items passed
+    PASS  structure    7 of 7 items passed
+    PASS  grid         11 of 11 items passed
+    PASS  equiv        6 of 6 items passed
+    PASS  coverage     3 of 3 items passed
+    PASS  macros       11 of 11 items passed
+    PASS  crossings    21 of 21 items passed
+    PASS  parasitics   3 of 3 items passed
+    PASS  corners      15 of 15 items passed
+    PASS  slack        78 of 78 items passed
+    PASS  electrical   28 of 28 items passed
+    PASS  frozen       15 of 15 items passed
+    PASS  routing      5 of 5 items passed
+    PASS  clocks       30 of 30 items passed
+    PASS  exceptions   3 of 3 items passed
+    PASS  constrained  26 of 26 items passed
+    PASS  sdc          32 of 32 items passed
+    PASS  rtl          6 of 6 items passed
+    PASS  drc          3 of 3 items passed
+    PASS  power        6 of 6 items passed
+    PASS  gatesim      24 of 24 items passed
+    PASS  mutants      2 of 2 items passed
+    PASS  ir           2 of 2 items passed
+    PASS  lvs          22 of 22 items passed
+    PASS  goals        9 of 9 items passed
+    PASS  record       19 of 19 items passed
+    SIGNOFF PASS pearlite-eco1: 31 passed; not applicable: rebuilt, levels, faults
+
+Its report.json has verdict PASS, release true and nothing left out. The
+tool notes that in release mode it does not run the kit's extra DRC
+rules for a design of over 10,000 cells; run r23 ran them and passed.
+The release run read the build folder of run r23; it did not rebuild the
+layout itself.
 
 8 Not run or unchecked
 ======================

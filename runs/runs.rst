@@ -37,7 +37,7 @@ r20   17f7131  strict antenna    --       --        --       --        --     --
 r21   17f7131  ECO trial         0.085    0.000     0.042    --        0      2,396,854   r10_eco1.rst
 r22   7bdb0b8  ECO checks        --       --        --       --        --     --          r10_eco1.rst
 r23   7bdb0b8  whole run, ECO 1  0.085    0.000     0.042    --        0      2,396,854   r10_eco1.rst
-r24   7bdb0b8  release run       TBD      TBD       TBD      --        0      2,396,854   r10_eco1.rst
+r24   7bdb0b8  release run       0.085    0.000     0.042    --        0      2,396,854   r10_eco1.rst
 ====  =======  ================  =======  ========  =======  ========  =====  ==========  =========================
 
 From r10 on, slacks are sign-off's, with extracted parasitics; its DRC

@@ -27,7 +27,9 @@ passed (frozen 15 of 15 against release 1.0's final database, goals 9
 of 9, kit DRC 3 of 3, LVS 22 of 22), and make signoff ended without error
 after 3 hours 26 minutes. `signoff run
 signoff/pearlite-eco1.toml --release` on the same checkout and database
-(run r24) ended **TBD-RELEASE**. The stricter antenna deck on the ECO's GDS
+(run r24) ended **SIGNOFF PASS** with the release bars applied (31
+passed, nothing open, its record item 19 of 19 within 2% of
+runs/signoff.csv). The stricter antenna deck on the ECO's GDS
 found no gate over 200, the project's final checks passed on the ECO's
 database, and `make handoff` built and read back all 16 views from it.
 `signoff/pending` is empty. The picture is release 1.0's final database
@@ -119,8 +121,9 @@ against release 1.0 (run r23, SIGNOFF PASS from a clean checkout), release
 16 views read back). The SRAM input over the antenna rule by the stricter
 deck (241.3 in release 1.0) is mended with the two inputs over 180 next
 to it; the stricter deck on release 1.1's GDS finds no gate over 200.
-The landing checks (`make test`) pass on a clean clone of 0813bdd, the
-last commit before the records of this release (13 of 13 steps, 1,168 s).
+The landing checks (`make test`) pass on clean clones of 0813bdd (13 of
+13 steps, 1,168 s) and of 7375bf3 (13 of 13 steps, 1,537 s on a loaded
+machine); later commits change only the README and the run records.
 
 Open:
 
