@@ -38,6 +38,7 @@ r21   17f7131  ECO trial         0.085    0.000     0.042    --        0      2,
 r22   7bdb0b8  ECO checks        --       --        --       --        --     --          r10_eco1.rst
 r23   7bdb0b8  whole run, ECO 1  0.085    0.000     0.042    --        0      2,396,854   r10_eco1.rst
 r24   7bdb0b8  release run       0.085    0.000     0.042    --        0      2,396,854   r10_eco1.rst
+r25   7bdb0b8  power breakdown   --       --        --       --        --     --          r11_power_breakdown.rst
 ====  =======  ================  =======  ========  =======  ========  =====  ==========  =========================
 
 From r10 on, slacks are sign-off's, with extracted parasitics; its DRC
@@ -50,7 +51,9 @@ trials of ECO 1 on a copy of run r17's build folder (r21 the jumper on one
 net with a full sign-off run, r22 the three jumpers with the project's
 checks, the deck marked from 150 and from 50, and the router probe); run
 r23   7bdb0b8  whole run, ECO 1  0.085    0.000     0.042    --        0      2,396,854   r10_eco1.rst
-sign-off with the release bars on run r23's database. From r21 on, the
+sign-off with the release bars on run r23's database. Run r25 is the power
+breakdown of release 1.1 (scripts/power_breakdown.py on run r23's sign-off
+power files and final database), made before any change of release 1.2. From r21 on, the
 overflow column is empty because the ECO runs no router, and the DRC
 column is the sign-off's router_violations figure. Runs r14 and r16 are timed in the route
 stage's own session for each mode and corner, which equals sign-off where
