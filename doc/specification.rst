@@ -396,6 +396,71 @@ the spi_sck tree only the SPI slave. The receive bus has a minimum input
 delay of 1.0 ns, so the rx_clk insertion after its pad cell must stay below
 about 0.9 ns for hold, with data and clock pads matched.
 
+6.6 Clock gates and the clk_core tree
+-------------------------------------
+
+The clk_core tree is built by rule. A trunk of sg13g2_buf_16 runs from the
+root buffer beside the multiplexer to the notch corner, and each of the three
+squares of the L is split into quarters three times, so that every tile
+centre (about 140 um across) lies at the same wire length from the corner.
+A tile buffer drives branch buffers (sg13g2_buf_8), and each branch buffer
+drives up to eight units. A unit is a leaf buffer (sg13g2_buf_4) with up to
+eight free-running registers within 120 um, an SRAM's clock buffer, or a
+clock gate.
+
+Synthesis gives each pending-edge entry, crossing-match entry and hit FIFO
+entry one clock gate (sg13g2_slgcp_1, the kit's only size), 256 gates for
+7,440 registers (20 to 35 each). Placement spreads an entry's registers
+over about 630 um (width plus height, mean) among the bits of the other
+entries, because each bit is read across all entries. The gates are enabled
+in 0.15% of the workload's cycles on average (1.06% at most), so the power
+of a gated branch lies almost wholly in the part of it that runs every
+cycle.
+
+In release 1.1 each gate was cloned for every group of at most three of its
+registers within 80 um, because the gate cell reached the clock-pin slew
+limit of 150 ps with five. That made 5,132 gate cells, each a unit on the
+free-running tree, and 824 branch buffers to drive them with the leaf
+buffers. The gate cells drew 9.1 mW and the branch buffers 14.4 mW of the
+clock network's 42.0 mW (run r25).
+
+Release 1.2 puts a gated leaf buffer between the gate and its registers.
+Each gate is cloned once for each cluster of at most 16 of its registers
+within 200 um, and each clone drives up to two gated leaf buffers
+(sg13g2_buf_4, up to eight registers each) that stand beside it. The gate
+cell therefore drives only two buffer inputs a few micrometres away, and the
+wire to the registers hangs on the gated net, which switches only while the
+enable is true. The changes and the saving expected of each, judged at the
+clock tree stage with placement parasitics and the workload's activity
+(run r26), are given in the next table.
+
+===========================================  ===========  ===========  ================
+Change                                       Release 1.1  Release 1.2  Expected saving
+===========================================  ===========  ===========  ================
+Gate cells on the free-running tree          5,132        2,240        5.1 mW
+Branch buffers                               824          449          6.6 mW
+Tile buffers                                 190          153          1.0 mW
+Gated leaf buffers (switch while enabled)    0            2,263        under 0.1 mW
+clk_core tree at the clock tree stage        42.2 mW      29.0 mW      13.2 mW
+===========================================  ===========  ===========  ================
+
+The gated registers gain the leaf buffer's delay and lose the weak gate's
+wire, so they are clocked about 0.12 ns later than in release 1.1 at the
+slow corner. With placement parasitics, the skew rises from 0.358 to
+0.471 ns and the insertion from 3.370 to 3.483 ns (run r26). Release 1.1's
+routed insertion lay 0.24 ns under its estimate. A clone's enable is the
+original gate's, so each enable drives about nine gate cells instead of
+twenty, and the repair after the tree found 131 fanout violations against
+256. In shift mode scan_en holds every gate open, as before, and the gated
+leaf buffers are plain buffers on the gated nets.
+
+Other candidates were judged against the breakdown and not taken. The trunk
+and its nodes draw 3.0 mW and the tile buffers 5.3 mW, and smaller or fewer
+stages would lengthen an insertion that is already near its limit. The leaf
+buffers (7.1 mW) are the smallest size that keeps eight registers under the
+clock-pin slew limit (140.8 ps worst at the typical corner, run r26). Repair
+and hold buffers are part of the combinational group (3.8 mW in all).
+
 7 Resets
 ========
 
@@ -703,3 +768,45 @@ the difference. Buffers are left out of both counts (3,558 here against
 swaps each register for its scan twin one for one after synthesis, so it
 changes neither count. The table therefore gives each unit's share, and the
 flat figure the size of the chip.
+
+13 Power
+========
+
+13.1 Workload power
+-------------------
+
+Power is judged on the testbench's workload at the typical corner (1.2 V,
+25 C) in beam mode, with the activity of a simulation of the final netlist.
+The goal is at most 83.0 mW, 10% under release 1.1's 92.2 mW. The power of
+release 1.1 by group (run r25) and the budget of release 1.2 (run r26, clock
+tree stage) are given in the next table.
+
+==============  ===========  ===========
+Group           Release 1.1  Release 1.2
+==============  ===========  ===========
+Clock network   42.0 mW      29.0 mW
+Registers       26.0 mW      26.0 mW
+Logic           3.8 mW       3.9 mW
+SRAMs           8.1 mW       8.1 mW
+Pads            12.4 mW      12.4 mW
+Total           92.2 mW      79.3 mW
+==============  ===========  ===========
+
+The registers' share is set by the 4,590 free-running registers of clk_core
+(22.0 mW). The breakdown lists 102 register banks on free-running clocks
+whose outputs change in under 2% of cycles, worth an estimated 8.3 mW if
+each were behind a clock gate. The largest are the link FIFO storage
+(384 registers on rx_clk, 1.3 mW), the ring writers' capture registers
+(0.5 mW) and the transmit FIFO storage (0.4 mW). Gating them needs load
+enables in the RTL and is left to a later release.
+
+13.2 Antennas at SRAM inputs
+----------------------------
+
+An SRAM input pin carries the SRAM's own Metal2, which the LEF gives as
+ANTENNAMAXAREACAR (up to 67 of the rule's 200) and the router's antenna
+check does not add. In release 1.2 the route stage scales the gate area
+of each SRAM input by (200 - ratio) / 200 while it checks and repairs
+antennas, so that a net into an SRAM is held to what the SRAM leaves of the
+rule, and puts the LEF's figures back before each database is written. The
+stricter antenna deck must find no gate over 200 in the GDS.
