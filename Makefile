@@ -66,6 +66,53 @@ include flow/handoff.mk
 include eco/eco1.mk
 
 # ----------------------------------------------------------------------
+# Release 1.2
+# ----------------------------------------------------------------------
+
+# Release 1.2 is built in a folder of its own from release 1.1's netlist,
+# with the low-power clock tree and the stricter SRAM antenna models of
+# flow/lowpower. Each target here runs the stage rules above in that
+# folder. make power_estimate reports the workload power of any stage
+# (ESTIMATE_DB) with the activity of an earlier sign-off run.
+BUILD_1_2 ?= build/pearlite-1.2
+LOWPOWER   = BUILD=$(BUILD_1_2) SYNTH_NETLIST=$(BUILD)/1_synth.v \
+             CTS_SCRIPTS="flow/lowpower/cts.tcl flow/lowpower/clock_trunk.tcl" \
+             ROUTE_SCRIPTS="flow/lowpower/route.tcl flow/lowpower/sram_antenna.tcl flow/grt_repair.tcl \
+                            flow/lowpower/route_eco.tcl flow/eco_timing.tcl flow/extract.tcl" \
+             ROUTE_REPAIR_TCL=$(CURDIR)/flow/lowpower/route_eco.tcl
+
+.PHONY: cts_1_2 route_1_2 gds_1_2 final_checks_1_2 antenna_strict_1_2 power_estimate
+
+cts_1_2 route_1_2 gds_1_2: $(BUILD)/1_synth.v
+	$(MAKE) $(LOWPOWER) $(patsubst %_1_2,%,$@)
+
+final_checks_1_2 antenna_strict_1_2: gds_1_2
+	$(MAKE) $(LOWPOWER) $(patsubst antenna_strict,check_antenna_strict,$(patsubst %_1_2,%,$@))
+
+ESTIMATE_DB       ?= $(BUILD_1_2)/4_3_repair.odb
+ESTIMATE_ACTIVITY ?= build/signoff/pearlite-eco1/activity/activity.tcl
+
+power_estimate:
+	POWER_DB=$(ESTIMATE_DB) POWER_ACTIVITY=$(ESTIMATE_ACTIVITY) \
+		$(OPENROAD) -no_init -no_splash -threads 2 -exit scripts/power_estimate.tcl
+
+# Sign-off power of a run by group, unit and clock-tree stage, from its
+# power files and final database (release 1.1's by default)
+BREAKDOWN_RUN      ?= r23
+BREAKDOWN_SIGNOFF  ?= build/signoff/pearlite-eco1
+BREAKDOWN_DB       ?= $(BUILD)/7_eco1
+BREAKDOWN_OUT      ?= $(BUILD)/reports/power_breakdown.rst
+
+.PHONY: power_breakdown
+
+power_breakdown:
+	mkdir -p $(dir $(BREAKDOWN_OUT))
+	scripts/power_breakdown.py --run $(BREAKDOWN_RUN) --report $(BREAKDOWN_SIGNOFF)/report.json \
+		--instances $(BREAKDOWN_SIGNOFF)/power/instances.tsv --clocks $(BREAKDOWN_SIGNOFF)/power/clocks.log \
+		--activity $(BREAKDOWN_SIGNOFF)/activity/activity.tcl --odb $(BREAKDOWN_DB).odb \
+		--netlist $(BREAKDOWN_DB).v --output $(BREAKDOWN_OUT)
+
+# ----------------------------------------------------------------------
 # Sign-off
 # ----------------------------------------------------------------------
 

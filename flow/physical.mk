@@ -94,8 +94,9 @@ ROUTE_REPAIR_TCL ?= $(FLOW_DIR)/route_eco.tcl
 
 export CTS_DB GRT_REPAIR_TCL ROUTE_REPAIR_TCL
 
-ROUTE_INPUTS = $(CTS_DB) flow/route.tcl flow/grt_repair.tcl flow/route_eco.tcl flow/eco_timing.tcl flow/extract.tcl \
-               $(wildcard sdc/*)
+# ROUTE_SCRIPTS names the stage script first and the scripts it sources.
+ROUTE_SCRIPTS ?= flow/route.tcl flow/grt_repair.tcl flow/route_eco.tcl flow/eco_timing.tcl flow/extract.tcl
+ROUTE_INPUTS   = $(CTS_DB) $(ROUTE_SCRIPTS) $(wildcard sdc/*)
 
 route: $(BUILD)/5_2_route.odb
 eco: $(BUILD)/5_3_eco.odb
@@ -104,7 +105,8 @@ KEY_OUTPUTS_5_route = $(BUILD)/5_1_grt.odb $(BUILD)/5_2_route.odb $(BUILD)/5_3_e
 
 $(KEYS)/5_route.key: $(ROUTE_INPUTS) $(KEYS)/openroad.tool
 $(BUILD)/5_1_grt.odb $(BUILD)/5_2_route.odb $(BUILD)/5_3_eco.odb &: $(KEYS)/5_route.key
-	export ROUTE_LOG=$(abspath $(LOGS))/5_route.log && $(call run_stage,5_route,route.tcl)
+	export ROUTE_LOG=$(abspath $(LOGS))/5_route.log && \
+	$(call run_stage,5_route,$(patsubst flow/%,%,$(firstword $(ROUTE_SCRIPTS))))
 
 # ----------------------------------------------------------------------
 # Final database and layout picture
@@ -286,9 +288,12 @@ $(BUILD)/4_1_scan.odb $(BUILD)/scan_chains.txt &: $(KEYS)/4_1_scan.key
 
 cts: $(BUILD)/4_3_repair.odb
 
-$(KEYS)/4_2_cts.key: $(BUILD)/4_1_scan.odb flow/cts.tcl flow/clock_trunk.tcl $(BEAM_SDC) $(STAGE_INPUTS)
+# CTS_SCRIPTS names the stage script first and the scripts it sources.
+CTS_SCRIPTS ?= flow/cts.tcl flow/clock_trunk.tcl
+
+$(KEYS)/4_2_cts.key: $(BUILD)/4_1_scan.odb $(CTS_SCRIPTS) $(BEAM_SDC) $(STAGE_INPUTS)
 $(BUILD)/4_2_cts.odb: $(KEYS)/4_2_cts.key
-	$(call run_stage,4_2_cts,cts.tcl)
+	$(call run_stage,4_2_cts,$(patsubst flow/%,%,$(firstword $(CTS_SCRIPTS))))
 
 # Timing is repaired one mode and one corner a session, setup at slow and
 # hold at both. Beam setup comes again last, because shift hold repair

@@ -23,6 +23,16 @@ $(KEYS)/yosys.tool: FORCE
 
 KEY_OUTPUTS_1_synth = $(BUILD)/1_synth.v
 
+# With SYNTH_NETLIST the netlist of another build folder is taken as it is.
+ifdef SYNTH_NETLIST
+
+$(KEYS)/1_synth.key: $(SYNTH_NETLIST)
+
+$(BUILD)/1_synth.v: $(KEYS)/1_synth.key
+	cp $(SYNTH_NETLIST) $@
+
+else
+
 $(KEYS)/1_synth.key: $(SYNTH_INPUTS) $(KEYS)/yosys.tool
 
 # ORFS judges its results by date, which a new checkout renews, so they
@@ -33,6 +43,8 @@ $(BUILD)/1_synth.v: $(KEYS)/1_synth.key
 	$(ORFS_MAKE) clean_synth
 	TMPDIR=/tmp $(ORFS_MAKE) synth
 	cp $(ORFS_RESULTS)/1_2_yosys.v $@
+
+endif
 
 clean-synth:
 	$(ORFS_MAKE) clean_synth
