@@ -116,24 +116,36 @@ power_breakdown:
 # Sign-off
 # ----------------------------------------------------------------------
 
-# make signoff rebuilds release 1.0's layout from the RTL, applies ECO 1
-# to its final database (eco/eco1.mk), and runs the ECO's sign-off
-# configuration, the project's own checks on the ECO's layout and the
-# stricter antenna deck on its GDS. make signoff_1_0 runs release 1.0's own
-# configuration and checks on release 1.0's layout. The sign-off verdict
-# decides; the own checks stand beside it.
+# make signoff builds release 1.2 in its own folder and runs its
+# configuration (signoff/pearlite.toml), the project's own checks on its
+# final database and the stricter antenna deck on its GDS. make
+# signoff_1_1 rebuilds release 1.0's final database, applies ECO 1
+# (eco/eco1.mk) and signs off the ECO's layout (release 1.1); make
+# signoff_1_0 runs release 1.0's own configuration and checks. The
+# sign-off verdict decides; the own checks stand beside it.
 SIGNOFF       ?= signoff
 SIGNOFF_FLAGS ?= --record
 
-.PHONY: signoff signoff_1_0 signoff_eco1 final_checks
+.PHONY: signoff signoff_1_2 signoff_1_1 signoff_1_0 signoff_eco1 final_checks
 
-signoff: signoff_eco1
+signoff: signoff_1_2
 
 # The own checks run whatever the sign-off verdict, and the target fails
-# if either fails.
+# if either fails. The stricter deck runs beside the sign-off (one thread).
+signoff_1_2: gds_1_2
+	status=0; \
+	$(MAKE) antenna_strict_1_2 > $(BUILD_1_2)/antenna_strict.log 2>&1 & strict=$$!; \
+	$(SIGNOFF) run signoff/pearlite.toml $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) final_checks_1_2 || status=1; \
+	wait $$strict || status=1; \
+	cat $(BUILD_1_2)/antenna_strict.log; \
+	exit $$status
+
+signoff_1_1: signoff_eco1
+
 signoff_1_0: $(BUILD)/6_final.gds
 	status=0; \
-	$(SIGNOFF) run signoff/pearlite.toml $(SIGNOFF_FLAGS) || status=1; \
+	$(SIGNOFF) run signoff/pearlite-1.0.toml $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) final_checks || status=1; \
 	exit $$status
 

@@ -1,14 +1,27 @@
 # ----------------------------------------------------------------------
 # pearlite.toml    Sign-off configuration of the Pearlite-L0T chip,
-#                  release 1.0's layout (make signoff_1_0)
+#                  release 1.2 (make signoff)
 # ----------------------------------------------------------------------
+
+# Release 1.2 is built from release 1.1's netlist with its own clock tree
+# and route (flow/lowpower). Everything but its files and the power goal
+# is release 1.1's.
 
 include = "signoff/pearlite.common.toml"
 
 [vars]
-build = "build/pearlite"
+build = "build/pearlite-1.2"
 
 [files]
-synth = "$build/1_synth.v"
+synth = "build/pearlite/1_synth.v"
 odb   = "$build/6_final.odb"
 gds   = "$build/6_final.gds"
+
+# Bench workload power at the typical corner in beam mode, 10% under
+# release 1.1's 92.2 mW, with the clock network's share beside it
+[[goal]]
+figure = "power_mw"
+max    = 83.0
+
+[[goal]]
+figure = "clock_power_mw"
