@@ -1,22 +1,6 @@
 # ======================================================================
 # eco1.py    ECO 1: metal jumpers on SRAM input nets, on the final database
 # ======================================================================
-#
-# Starts from release 1.0's final database in a session of its own and
-# redraws the wiring of the nets listed in the patch file (eco1_jumpers.txt):
-# for each net, the routing as release 1.0's DEF holds it (BEFORE) and the
-# routing that replaces it (AFTER), both in DEF NETS syntax. The stage
-# fails unless the database's DEF shows every BEFORE text exactly, and
-# unless the DEF written after the change differs from release 1.0's in the
-# patched nets alone, each now reading as its AFTER text. No cell is added,
-# moved or removed, and no other wire is touched: a metal-only change.
-#
-#   openroad -no_init -exit -python eco/eco1.py START.odb START.def PATCH OUT_PREFIX
-#
-# writes OUT_PREFIX.odb, OUT_PREFIX.def, OUT_PREFIX.v and
-# OUT_PREFIX_antenna.rpt (OpenROAD's antenna check of the whole design).
-# The netlist must equal the start's (START.v, beside START.def) byte for
-# byte. PLATFORM_DIR, SRAM_DIR and FLOW_DIR are set as for the stages.
 
 import filecmp
 import os
