@@ -72,10 +72,10 @@ include eco/eco1.mk
 # Release 1.2 is built in a folder of its own from release 1.1's netlist,
 # with the low-power clock tree and the stricter SRAM antenna models of
 # flow/lowpower. Each target here runs the stage rules above in that
-# folder. make power_estimate reports the workload power of any stage
+# folder. CTS_DB is named, because this make exports its own. make power_estimate reports the workload power of any stage
 # (ESTIMATE_DB) with the activity of an earlier sign-off run.
 BUILD_1_2 ?= build/pearlite-1.2
-LOWPOWER   = BUILD=$(BUILD_1_2) SYNTH_NETLIST=$(BUILD)/1_synth.v \
+LOWPOWER   = BUILD=$(BUILD_1_2) SYNTH_NETLIST=$(BUILD)/1_synth.v CTS_DB=$(BUILD_1_2)/4_3_repair.odb \
              CTS_SCRIPTS="flow/lowpower/cts.tcl flow/lowpower/clock_trunk.tcl" \
              ROUTE_SCRIPTS="flow/lowpower/route.tcl flow/lowpower/sram_antenna.tcl flow/grt_repair.tcl \
                             flow/lowpower/route_eco.tcl flow/eco_timing.tcl flow/extract.tcl" \
