@@ -97,11 +97,14 @@ power_estimate:
 		$(OPENROAD) -no_init -no_splash -threads 2 -exit scripts/power_estimate.tcl
 
 # Sign-off power of a run by group, unit and clock-tree stage, from its
-# power files and final database (release 1.1's by default)
+# power files and final database (release 1.1's by default). With
+# BREAKDOWN_FLAGS="--summary FILE" it keeps a summary that a later run
+# compares with (--compare FILE).
 BREAKDOWN_RUN      ?= r23
 BREAKDOWN_SIGNOFF  ?= build/signoff/pearlite-eco1
 BREAKDOWN_DB       ?= $(BUILD)/7_eco1
 BREAKDOWN_OUT      ?= $(BUILD)/reports/power_breakdown.rst
+BREAKDOWN_FLAGS    ?=
 
 .PHONY: power_breakdown
 
@@ -110,7 +113,7 @@ power_breakdown:
 	scripts/power_breakdown.py --run $(BREAKDOWN_RUN) --report $(BREAKDOWN_SIGNOFF)/report.json \
 		--instances $(BREAKDOWN_SIGNOFF)/power/instances.tsv --clocks $(BREAKDOWN_SIGNOFF)/power/clocks.log \
 		--activity $(BREAKDOWN_SIGNOFF)/activity/activity.tcl --odb $(BREAKDOWN_DB).odb \
-		--netlist $(BREAKDOWN_DB).v --output $(BREAKDOWN_OUT)
+		--netlist $(BREAKDOWN_DB).v --output $(BREAKDOWN_OUT) $(BREAKDOWN_FLAGS)
 
 # ----------------------------------------------------------------------
 # Sign-off

@@ -2,10 +2,12 @@
 # clock_tree_levels.tcl    Stage of every clk_core tree cell
 # ======================================================================
 
-# The stages are found again by the rules of flow/clock_trunk.tcl. A trunk
-# edge carries one repeater per started 400 um of Manhattan length between
-# the ideal centres, and its repeaters take the stage of the node that
-# they feed.
+# The stages are found again by the rules of flow/clock_trunk.tcl and
+# flow/lowpower/clock_trunk.tcl. A trunk edge carries one repeater per
+# started 400 um of Manhattan length between the ideal centres, and its
+# repeaters take the stage of the node that they feed. The gated leaf
+# buffers of release 1.2 are found by what drives them, and their names
+# (clkbuf_gated_N) are only checked against that.
 
 foreach name {TREE_DB TREE_FILE} {
   if {![info exists ::env($name)]} {
@@ -193,6 +195,10 @@ proc build_level {node rect level} {
   }
 }
 
+proc is_gated_leaf_name {inst} {
+  string match clkbuf_gated_* [plain_name $inst]
+}
+
 proc build_branches {tile} {
   foreach branch [load_cells [output_net $tile]] {
     if {![is_buffer $branch]} {
@@ -203,10 +209,14 @@ proc build_branches {tile} {
       set master [$unit getMaster]
       if {[$master getName] eq "sg13g2_slgcp_1"} {
         set_stage $unit [expr {[regexp {_clone_[0-9]+$} [plain_name $unit]] ? "gate_clone" : "gate"}]
+        build_gated $unit
         continue
       }
       if {![is_buffer $unit]} {
         fail "unit cell [plain_name $unit] is neither buffer nor clock gate"
+      }
+      if {[is_gated_leaf_name $unit]} {
+        fail "gated leaf buffer [plain_name $unit] hangs under branch [plain_name $branch], not under a clock gate"
       }
       set kind leaf
       foreach sink [load_cells [output_net $unit]] {
@@ -218,6 +228,31 @@ proc build_branches {tile} {
       }
       set_stage $unit $kind
     }
+  }
+}
+
+# A clock gate drives its registers (release 1.1) or gated leaf buffers
+# that drive them (release 1.2).
+proc build_gated {gate} {
+  set loads [load_cells [output_net $gate]]
+  if {[llength $loads] == 0} {
+    fail "clock gate [plain_name $gate] drives no cell"
+  }
+  foreach load $loads {
+    if {[has_clock_pin $load]} continue
+    if {![is_buffer $load]} {
+      fail "[plain_name $load] behind clock gate [plain_name $gate] is neither buffer nor register"
+    }
+    set sinks [load_cells [output_net $load]]
+    if {[llength $sinks] == 0} {
+      fail "gated leaf buffer [plain_name $load] drives no cell"
+    }
+    foreach sink $sinks {
+      if {[[$sink getMaster] isBlock] || ![has_clock_pin $sink]} {
+        fail "[plain_name $sink] behind gated leaf buffer [plain_name $load] is no register"
+      }
+    }
+    set_stage $load gated_leaf
   }
 }
 
@@ -271,6 +306,19 @@ set squares [list \
   [list [$core xMin] $corner_y [expr {$corner_x - [$core xMin]}] [expr {[$core yMax] - $corner_y}]] \
   [list $corner_x [$core yMin] [expr {[$core xMax] - $corner_x}] [expr {$corner_y - [$core yMin]}]]]
 match_edges [output_net $corner_buffer] $corner_x $corner_y $squares 0
+
+# Every cell named as a gated leaf buffer must have been reached below a
+# clock gate, or its registers would be counted on the wrong clock.
+foreach inst [$block getInsts] {
+  if {![is_gated_leaf_name $inst]} continue
+  set name [plain_name $inst]
+  if {![info exists stage($name)]} {
+    fail "gated leaf buffer $name hangs under no clock gate of the clk_core tree"
+  }
+  if {$stage($name) ne "gated_leaf"} {
+    fail "gated leaf buffer $name is staged $stage($name)"
+  }
+}
 
 # ----------------------------------------------------------------------
 # Output

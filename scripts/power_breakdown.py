@@ -77,18 +77,19 @@ STAGES = (
     ("macro", 7, "Units: macro buffers"),
     ("gate", 7, "Units: clock gates, originals"),
     ("gate_clone", 7, "Units: clock gates, clones"),
+    ("gated_leaf", 8, "Gated leaf buffers"),
     ("rx", None, "rx_clk tree"),
     ("spi", None, "spi_sck tree"),
     ("tx", None, "Transmit tree"),
     ("pad_buffers", None, "Clock pad buffers and their trees"),
 )
 CLK_CORE_STAGES = ("root_trunk", "square", "quarter", "node_281", "tile", "branch", "leaf",
-                   "macro", "gate", "gate_clone")
+                   "macro", "gate", "gate_clone", "gated_leaf")
 GATE_STAGES = ("gate", "gate_clone")
 
 REGISTER_CLASSES = (
     ("free", ("leaf",), "Registers on free-running clk_core leaves"),
-    ("gated", GATE_STAGES, "Registers behind a clock gate"),
+    ("gated", GATE_STAGES + ("gated_leaf",), "Registers behind a clock gate"),
     ("rx", ("rx",), "Registers on the rx_clk tree"),
     ("spi", ("spi",), "Registers on the spi_sck tree"),
     ("tx", ("tx",), "Registers on the transmit tree"),
@@ -689,12 +690,12 @@ def clock_pin(netlist, clock_pins, name):
     return found[0]
 
 
-Register = collections.namedtuple("Register", "kind clock_rate clock_driver")
+Register = collections.namedtuple("Register", "kind clock_rate gate")
 
 
 def registers_by_clock(netlist, power, groups, stages, clock_pins, activity):
     registers = {}
-    for name in groups["sequential"]:
+    for name in sorted(groups["sequential"]):
         if group_of(name, power, groups) != "sequential":
             continue
         pin, net = clock_pin(netlist, clock_pins, name)
@@ -703,7 +704,14 @@ def registers_by_clock(netlist, power, groups, stages, clock_pins, activity):
                     None)
         if kind is None:
             raise Failure(f"{name} is clocked from {source}, which ends no clock tree")
-        registers[name] = Register(kind, pin_activity(activity, name, pin), source)
+        gate = None
+        if kind == "gated":
+            gate = source
+            if stages[source] == "gated_leaf":
+                gate = driver(netlist, input_nets(netlist, source)[0])
+                if stages.get(gate) not in GATE_STAGES:
+                    raise Failure(f"gated leaf buffer {source} is driven by {gate}, which is no clock gate")
+        registers[name] = Register(kind, pin_activity(activity, name, pin), gate)
     return registers
 
 
@@ -812,9 +820,74 @@ def paragraph(*sentences):
     return lines + [current, ""]
 
 
+# ----------------------------------------------------------------------
+# Run summary
+# ----------------------------------------------------------------------
+
+SUMMARY_FORMAT = "scripts/power_breakdown.py summary 1"
+SUMMARY_PARTS = ("groups", "units", "quadrants", "stages", "register_classes", "gate_classes")
+
+
+def sum_figures(total):
+    return {"cells": total.cells, "internal_mw": total.internal * 1e3, "switching_mw": total.switching * 1e3,
+            "leakage_mw": total.leakage * 1e3, "total_mw": total.total * 1e3}
+
+
+class Before:
+    def __init__(self, path):
+        with open_input(path) as handle:
+            try:
+                summary = json.load(handle)
+            except json.JSONDecodeError as error:
+                raise Failure(f"{path}: {error}") from None
+        if not isinstance(summary, dict) or summary.get("format") != SUMMARY_FORMAT:
+            raise Failure(f"{path} is not a summary written by scripts/power_breakdown.py")
+        missing = [part for part in ("run",) + SUMMARY_PARTS if part not in summary]
+        if missing:
+            raise Failure(f"{path} has no {', '.join(missing)}")
+        self.path = path
+        self.run = str(summary["run"])
+        self.summary = summary
+
+    def figure(self, part, key, field):
+        value = self.summary[part].get(key, {}).get(field)
+        if isinstance(value, bool) or not isinstance(value, (int, float)):
+            raise Failure(f"{self.path} has no figure {part} / {key} / {field}")
+        return value
+
+    def text(self, part, key, field):
+        value = self.figure(part, key, field)
+        return count(int(value)) if field == "cells" else f"{value:.3f}"
+
+
+def compared_table(headers, rows, keys, part, fields, before):
+    """The table with a column of the earlier run's figure after each
+    column in fields (column index: summary field)."""
+    if before is None:
+        return table(headers, rows)
+    wide_headers = []
+    for index, header in enumerate(headers):
+        wide_headers.append(header)
+        if index in fields:
+            wide_headers.append(f"Before ({before.run})")
+    wide_rows = []
+    for row, key in zip(rows, keys):
+        wide = []
+        for index, cell in enumerate(row):
+            wide.append(cell)
+            if index in fields:
+                wide.append(before.text(part, key, fields[index]) if cell else "")
+        wide_rows.append(wide)
+    return table(wide_headers, wide_rows)
+
+
 def write_tables(arguments, report, power, groups, group_totals, netlist, stages, labels, methods, rounds,
-                 registers, energy, activity, clock_pins):
+                 registers, energy, activity, clock_pins, before):
     out = []
+    summary = {"format": SUMMARY_FORMAT, "run": arguments.run, "report": report["total_text"]}
+    summary.update({part: {} for part in SUMMARY_PARTS})
+    gated_leaves = any(stage == "gated_leaf" for stage in stages.values())
+    tree_script = "flow/lowpower/clock_trunk.tcl" if gated_leaves else "flow/clock_trunk.tcl"
     title = f"Pearlite-L0T power breakdown, run {arguments.run}"
     out += [".. " + "=" * 70,
             f".. {os.path.basename(arguments.output)}    Power by group, unit and clock stage",
@@ -824,6 +897,10 @@ def write_tables(arguments, report, power, groups, group_totals, netlist, stages
             "=" * len(title), title, "=" * len(title), ""]
 
     # Sources
+    comparison = ""
+    if before is not None:
+        comparison = (f"Each figure of sections 4 to 6 is followed by that of run {before.run} in a column headed"
+                      f" Before ({before.run}), read from the summary that this script wrote for that run.")
     out += section(1, "Sources")
     out += paragraph(
         f"The figures are those of the sign-off power check of run {arguments.run}, which reported",
@@ -833,10 +910,14 @@ def write_tables(arguments, report, power, groups, group_totals, netlist, stages
         "Connectivity was read from the final netlist, and the stage of every clk_core tree cell was",
         "found in the final database by scripts/clock_tree_levels.tcl.",
         f"Every group sum equals the report's figure to {TOLERANCE_MW} mW, or the script fails.",
+        comparison,
         "The files read are listed in the next table.")
     files = [("Sign-off report", arguments.report), ("Power per instance", arguments.instances),
              ("Clock and sequential groups", arguments.clocks), ("Pin activity", arguments.activity),
              ("Final database", arguments.odb), ("Final netlist", arguments.netlist)]
+    if before is not None:
+        files.append((f"Summary of run {before.run}", before.path))
+    summary["sources"] = dict(files)
     out += table(["File", "Path"], [[label, f"``{path}``"] for label, path in files])
 
     # Attribution
@@ -911,8 +992,15 @@ def write_tables(arguments, report, power, groups, group_totals, netlist, stages
     rows.append(["Total", count(sum(group_totals[group].cells for group in GROUPS)),
                  *(mw(sum(getattr(group_totals[group], kind) for group in GROUPS)) for kind in KINDS),
                  f"{report['power_mw']:.3f}"])
-    out += table(["Group", "Cells", "Internal (mW)", "Switching (mW)", "Leakage (mW)", "Total (mW)",
-                  "Report (mW)"], rows)
+    for group in GROUPS:
+        summary["groups"][group] = dict(sum_figures(group_totals[group]), report_mw=report[GROUP_FIGURES[group]])
+    summary["groups"]["total"] = {field: sum(summary["groups"][group][field] for group in GROUPS)
+                                  for field in ("cells", "internal_mw", "switching_mw", "leakage_mw", "total_mw")}
+    summary["groups"]["total"]["report_mw"] = report["power_mw"]
+    out += compared_table(["Group", "Cells", "Internal (mW)", "Switching (mW)", "Leakage (mW)", "Total (mW)",
+                           "Report (mW)"], rows, [*GROUPS, "total"], "groups",
+                          {1: "cells", 2: "internal_mw", 3: "switching_mw", 4: "leakage_mw", 5: "total_mw",
+                           6: "report_mw"}, before)
 
     # Units
     columns = ("sequential", "combinational", "gate", "macro")
@@ -934,7 +1022,11 @@ def write_tables(arguments, report, power, groups, group_totals, netlist, stages
 
     def unit_row(label, keys):
         values = [sum(unit_power[key][column] for key in keys) for column in columns]
-        return [label, *(mw(value) for value in values), mw(sum(values)), count(sum(unit_cells[key] for key in keys))]
+        cells = sum(unit_cells[key] for key in keys)
+        summary["units"][label] = {"registers_mw": values[0] * 1e3, "logic_mw": values[1] * 1e3,
+                                   "gates_mw": values[2] * 1e3, "srams_mw": values[3] * 1e3,
+                                   "total_mw": sum(values) * 1e3, "cells": cells}
+        return [label, *(mw(value) for value in values), mw(sum(values)), count(cells)]
 
     quadrants = [f"quadrant {number}" for number in range(4)]
     out += section(5, "Power by unit")
@@ -951,13 +1043,17 @@ def write_tables(arguments, report, power, groups, group_totals, netlist, stages
     rows += [unit_row(unit, [("core", unit)]) for unit in CORE_ORDER]
     for label in ("Clock network", "Pads", "Unattributed"):
         rows.append([label, "", "", "", "", mw(other_rows[label].total), count(other_rows[label].cells)])
+        summary["units"][label] = {"total_mw": other_rows[label].total * 1e3, "cells": other_rows[label].cells}
     grand = sum(sum(values.values()) for values in unit_power.values())
     grand += sum(total.total for total in other_rows.values())
     if abs(grand * 1e3 - report["power_mw"]) > TOLERANCE_MW:
         raise Failure(f"the units sum to {grand * 1e3:.4f} mW, the report gives {report['power_mw']:.4f} mW")
     rows.append(["Total", "", "", "", "", mw(grand), ""])
-    out += table(["Unit", "Registers (mW)", "Logic (mW)", "Clock gates (mW)", "SRAMs (mW)", "Total (mW)",
-                  "Cells"], rows)
+    summary["units"]["Total"] = {"total_mw": grand * 1e3}
+    out += compared_table(["Unit", "Registers (mW)", "Logic (mW)", "Clock gates (mW)", "SRAMs (mW)", "Total (mW)",
+                           "Cells"], rows, [row[0] for row in rows], "units",
+                          {1: "registers_mw", 2: "logic_mw", 3: "gates_mw", 4: "srams_mw", 5: "total_mw",
+                           6: "cells"}, before)
 
     out += paragraph("The total of each unit in each quadrant is given in the next table.")
     rows = []
@@ -965,19 +1061,24 @@ def write_tables(arguments, report, power, groups, group_totals, netlist, stages
         units = QUADRANT_ORDER if unit is None else (unit,)
         values = [sum(sum(unit_power[quadrant, key].values()) for key in units) for quadrant in quadrants]
         rows.append([unit or "Quadrant", *(mw(value) for value in values), mw(sum(values))])
+        summary["quadrants"][unit or "Quadrant"] = {f"quadrant_{number}_mw": value * 1e3
+                                                    for number, value in enumerate(values)}
+        summary["quadrants"][unit or "Quadrant"]["four_mw"] = sum(values) * 1e3
     out += table(["Unit (mW)", "Quadrant 0", "Quadrant 1", "Quadrant 2", "Quadrant 3", "Four"], rows)
 
     # Clock stages
     out += section(6, "Clock network by stage")
     out += paragraph(
         "The clock network is split by tree stage in the next table.",
-        "The depth of a clk_core stage is its depth in the tree that flow/clock_trunk.tcl builds, with",
+        f"The depth of a clk_core stage is its depth in the tree that {tree_script} builds, with",
         "the trunk repeaters of an edge counted with the node that they feed.",
         "The clock gates share the unit depth with the leaf and macro buffers.",
+        "The gated leaf buffers that the clock gates drive are the stage below them." if gated_leaves else "",
         "The other trees were built by the stock tree builder (``clkbuf_N_`` cells) and hold their wire",
         "buffers, scan clock multiplexers and dummy loads.",
         "The clock pad cells are in the pad group and are not listed.")
     rows = []
+    keys = []
     tree_sum = Sum()
     network_sum = Sum()
     for stage, depth, label in STAGES:
@@ -989,17 +1090,29 @@ def write_tables(arguments, report, power, groups, group_totals, netlist, stages
             if stage in CLK_CORE_STAGES:
                 tree_sum.add(power[member])
         types = collections.Counter(netlist.cells[member].replace("sg13g2_", "") for member in members)
-        rows.append([label, "--" if depth is None else str(depth), count(len(members)),
-                     ", ".join(f"{cell} ({number})" for cell, number in types.most_common()),
-                     mw(stage_sum.internal), mw(stage_sum.switching), mw(stage_sum.total)])
+        summary["stages"][stage] = dict(sum_figures(stage_sum), depth=depth, cell_types=dict(types.most_common()))
+
+        # A tree without gated leaf buffers (release 1.1) has no row for them.
+        listed = stage != "gated_leaf" or members or (before and before.figure("stages", stage, "cells") > 0)
+        if listed:
+            rows.append([label, "--" if depth is None else str(depth), count(len(members)),
+                         ", ".join(f"{cell} ({number})" for cell, number in types.most_common()),
+                         mw(stage_sum.internal), mw(stage_sum.switching), mw(stage_sum.total)])
+            keys.append(stage)
         if stage == CLK_CORE_STAGES[-1]:
             rows.append(["clk_core tree", "", count(tree_sum.cells), "", mw(tree_sum.internal),
                          mw(tree_sum.switching), mw(tree_sum.total)])
+            keys.append("clk_core_tree")
+            summary["stages"]["clk_core_tree"] = sum_figures(tree_sum)
     if abs(network_sum.total * 1e3 - report["clock_power_mw"]) > TOLERANCE_MW:
         raise Failure("the clock stages do not sum to the clock group")
     rows.append(["Clock network", "", count(network_sum.cells), "", mw(network_sum.internal),
                  mw(network_sum.switching), mw(network_sum.total)])
-    out += table(["Stage", "Depth", "Cells", "Cell types", "Internal (mW)", "Switching (mW)", "Total (mW)"], rows)
+    keys.append("clock_network")
+    summary["stages"]["clock_network"] = sum_figures(network_sum)
+    out += compared_table(["Stage", "Depth", "Cells", "Cell types", "Internal (mW)", "Switching (mW)", "Total (mW)"],
+                          rows, keys, "stages", {2: "cells", 4: "internal_mw", 5: "switching_mw", 6: "total_mw"},
+                          before)
 
     # Register clock pins
     root = root_buffer(netlist, {name: stage for name, stage in stages.items() if stage in CLK_CORE_STAGES})
@@ -1013,7 +1126,7 @@ def write_tables(arguments, report, power, groups, group_totals, netlist, stages
     rows = []
     sequential_sum = Sum()
     for kind, kind_stages, label in REGISTER_CLASSES:
-        members = [name for name, register in registers.items() if register.kind == kind]
+        members = sorted(name for name, register in registers.items() if register.kind == kind)
         kind_sum = Sum()
         for member in members:
             kind_sum.add(power[member])
@@ -1021,10 +1134,12 @@ def write_tables(arguments, report, power, groups, group_totals, netlist, stages
         rate = sum(registers[member].clock_rate for member in members) / max(len(members), 1)
         rows.append([label, count(len(members)), mw(kind_sum.internal), mw(kind_sum.switching),
                      mw(kind_sum.total), f"{rate / 1e6:.2f}", percent(rate / root_rate)])
+        summary["register_classes"][kind] = dict(sum_figures(kind_sum), clock_rate_per_s=rate)
     if abs(sequential_sum.total * 1e3 - report["sequential_power_mw"]) > TOLERANCE_MW:
         raise Failure("the register classes do not sum to the sequential group")
     rows.append(["Sequential group", count(sequential_sum.cells), mw(sequential_sum.internal),
                  mw(sequential_sum.switching), mw(sequential_sum.total), "", ""])
+    summary["register_classes"]["sequential"] = sum_figures(sequential_sum)
     sram_sum = Sum()
     sram_rates = []
     for name in sorted(name for name in netlist.cells if group_of(name, power, groups) == "macro"):
@@ -1037,14 +1152,21 @@ def write_tables(arguments, report, power, groups, group_totals, netlist, stages
     rate = sum(sram_rates) / len(sram_rates)
     rows.append([f"SRAMs ({len(sram_rates)} clock pins)", count(sram_sum.cells), mw(sram_sum.internal),
                  mw(sram_sum.switching), mw(sram_sum.total), f"{rate / 1e6:.2f}", percent(rate / root_rate)])
+    summary["register_classes"]["srams"] = dict(sum_figures(sram_sum), clock_pins=len(sram_rates),
+                                                clock_rate_per_s=rate)
     out += table(["Clock pins", "Cells", "Internal (mW)", "Switching (mW)", "Total (mW)", "Activity (10^6/s)",
                   "Of clk_core (%)"], rows)
 
     # Clock gates
     out += section(8, "Clock gates")
+    if gated_leaves:
+        clones = ("made in the layout, one for each cluster of up to 16 registers within 200 um.",
+                  "The registers of a gate are counted through its gated leaf buffers.")
+    else:
+        clones = ("made in the layout so that no gate drives more than three registers.",)
     out += paragraph(
         "The clock gates of the netlist are counted by class in the next table, with the clones that",
-        "flow/clock_trunk.tcl made in the layout so that no gate drives more than three registers.",
+        tree_script, *clones,
         "The enabled fraction of a gate is its GCLK transitions over its CLK transitions in the",
         "workload, given over the gates of the netlist, since every clone shares the enable of its",
         "original.")
@@ -1052,16 +1174,21 @@ def write_tables(arguments, report, power, groups, group_totals, netlist, stages
         original = re.sub(r"_clone_\d+$", "", name)
         if enabled.get(original) != enabled[name]:
             raise Failure(f"clock gate {name} is enabled apart from its original")
-    behind = collections.Counter(gate_class(register.clock_driver) for register in registers.values()
+    behind = collections.Counter(gate_class(register.gate) for register in registers.values()
                                  if register.kind == "gated")
     rows = []
     for label in [label for label, pattern in GATE_CLASSES] + ["any other", None]:
         members = [name for name in gate_cells if label is None or gate_class(name) == label]
         originals = [name for name in members if stages[name] == "gate"]
-        rows.append([label or "All", count(len(originals)), count(len(members) - len(originals)),
-                     count(sum(behind.values()) if label is None else behind[label]),
-                     mw(sum(power[name].total for name in members)),
-                     spread([enabled[name] for name in originals])])
+        gated = sum(behind.values()) if label is None else behind[label]
+        fractions = [enabled[name] for name in originals]
+        rows.append([label or "All", count(len(originals)), count(len(members) - len(originals)), count(gated),
+                     mw(sum(power[name].total for name in members)), spread(fractions)])
+        summary["gate_classes"][label or "All"] = {
+            "gates": len(originals), "clones": len(members) - len(originals), "registers": gated,
+            "total_mw": sum(power[name].total for name in members) * 1e3,
+            "enabled_min": min(fractions, default=None), "enabled_max": max(fractions, default=None),
+            "enabled_mean": sum(fractions) / len(fractions) if fractions else None}
     out += table(["Class", "Gates", "Clones", "Registers", "Power (mW)", "Enabled min / mean / max (%)"], rows)
 
     # Candidates
@@ -1079,7 +1206,7 @@ def write_tables(arguments, report, power, groups, group_totals, netlist, stages
             for item in candidates[:10]]
     out += table(["Unit", "Registers", "Clock", "Count", "Change (%)", "Power (mW)", "Clock pin (mW)", "Gates",
                   "Saving (mW)"], rows)
-    return out
+    return out, summary
 
 
 def main():
@@ -1092,7 +1219,10 @@ def main():
     parser.add_argument("--odb", required=True)
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--output", required=True)
+    parser.add_argument("--summary")
+    parser.add_argument("--compare")
     arguments = parser.parse_args()
+    before = None if arguments.compare is None else Before(arguments.compare)
 
     report = read_report(arguments.report)
     power = read_instances(arguments.instances)
@@ -1115,11 +1245,16 @@ def main():
     registers = registers_by_clock(netlist, power, groups, stages, clock_pins, activity)
     energy = clock_energy(netlist, power, registers, activity)
 
-    lines = write_tables(arguments, report, power, groups, group_totals, netlist, stages, labels, methods,
-                         rounds, registers, energy, activity, clock_pins)
+    lines, summary = write_tables(arguments, report, power, groups, group_totals, netlist, stages, labels,
+                                  methods, rounds, registers, energy, activity, clock_pins, before)
     with open(arguments.output, "w", encoding="utf-8") as handle:
         handle.write("\n".join(lines).rstrip() + "\n")
     print(f"power_breakdown: {arguments.output} written")
+    if arguments.summary:
+        with open(arguments.summary, "w", encoding="utf-8") as handle:
+            json.dump(summary, handle, indent=1)
+            handle.write("\n")
+        print(f"power_breakdown: {arguments.summary} written")
     return 0
 
 
