@@ -107,6 +107,30 @@ sram_antenna_models strict
 # Detailed route
 # ----------------------------------------------------------------------
 
+# The route's own check passes a net up to the rule, where the stricter
+# deck read standard-cell gates at up to 199.6 (run r20). A last repair
+# with a margin of 5% gives the nets near the rule a diode too, and the
+# router runs again only if one was added.
+proc count_diodes {} {
+  set count 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq "sg13g2_antennanp"} {
+      incr count
+    }
+  }
+  return $count
+}
+
+proc repair_antenna_margin {drc_report} {
+  set before [count_diodes]
+  repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 5
+  set added [expr {[count_diodes] - $before}]
+  puts "Antenna margin repair: $added diodes"
+  if {$added > 0} {
+    detailed_route -output_drc $drc_report -verbose 1
+  }
+}
+
 set drc_report $reports/5_2_route_drc.rpt
 detailed_route -output_drc $drc_report -drc_report_iter_step 10 -verbose 1
 
@@ -118,6 +142,7 @@ while {[check_antennas] > 0 && $round < 2} {
   detailed_route -output_drc $drc_report -verbose 1
   incr round
 }
+repair_antenna_margin $drc_report
 check_antennas -report_file $reports/5_2_antenna.rpt
 
 # ----------------------------------------------------------------------

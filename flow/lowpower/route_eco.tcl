@@ -272,6 +272,7 @@ if {[dict size $touched] > 0} {
     detailed_route -output_drc $eco_drc_report -verbose 1
     incr round
   }
+  repair_antenna_margin $eco_drc_report
 } else {
   file copy -force $drc_report $eco_drc_report
 }
