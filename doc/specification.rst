@@ -390,6 +390,27 @@ Total                                                                           
 Margin against 3.33 ns                                                                0.23 ns
 ====================================================================================  =======
 
+The trunk came out longer than its budget, and the branches shorter. The
+segments of the latest path of release 1.2's tree after timing repair,
+with placement parasitics and divided by 1.05 to set them against the
+budget, are given in the next table (run r26).
+
+====================================================================  =======  ========
+Segment                                                               Budget   Measured
+====================================================================  =======  ========
+Clock pad, route, multiplexer, gating cell and output OR              1.2 ns   0.755 ns
+Trunk, root buffer and 11 sg13g2_buf_16 stages to the tile            0.9 ns   1.887 ns
+Tile, branch, clock gate and gated leaf buffer                        1.0 ns   0.658 ns
+Total                                                                 3.1 ns   3.300 ns
+Margin against 3.33 ns                                                0.23 ns  0.03 ns
+====================================================================  =======  ========
+
+Release 1.1's latest path came to 3.19 ns at the same stage, and its routed
+insertion (3.132 ns with derate, run r23) lay 0.22 ns under the estimate.
+If the routed insertion of release 1.2 came out at 3.45 ns or more, the
+lever would be the trunk's repeater spacing, which moves every sink alike
+and leaves the skew and the clock gates' enable checks as they are.
+
 The clock pads take the south-edge slots nearest the elbow of the L to keep
 the first segment short. The rx_clk tree serves only the link receiver and
 the spi_sck tree only the SPI slave. The receive bus has a minimum input
@@ -426,11 +447,13 @@ clock network's 42.0 mW (run r25).
 
 Release 1.2 puts a gated leaf buffer between the gate and its registers.
 Each gate is cloned once for each cluster of at most 16 of its registers
-within 200 um, and each clone drives up to two gated leaf buffers
-(sg13g2_buf_4, up to eight registers each) that stand beside it. The gate
-cell therefore drives only two buffer inputs a few micrometres away, and the
-wire to the registers hangs on the gated net, which switches only while the
-enable is true. The changes and the saving expected of each, judged at the
+within 200 um (width plus height), and each clone drives one gated leaf
+buffer (sg13g2_buf_4) for each eight registers of its cluster, standing
+beside it. The gate cell therefore drives one or two buffer inputs a few
+micrometres away, and the wire to the registers hangs on the gated net,
+which switches only while the enable is true. The span sets the clone
+count. Of the 2,240 gate cells of the trial tree, 2,217 drive one gated
+leaf buffer, and 1,744 serve three registers or fewer (run r26). The changes and the saving expected of each, judged at the
 clock tree stage with placement parasitics and the workload's activity
 (run r26), are given in the next table.
 
@@ -449,17 +472,21 @@ wire, so they are clocked about 0.12 ns later than in release 1.1 at the
 slow corner. With placement parasitics, the skew rises from 0.358 to
 0.471 ns and the insertion from 3.370 to 3.483 ns (run r26). Release 1.1's
 routed insertion lay 0.24 ns under its estimate. A clone's enable is the
-original gate's, so each enable drives about nine gate cells instead of
-twenty, and the repair after the tree found 131 fanout violations against
-256. In shift mode scan_en holds every gate open, as before, and the gated
+original gate's, so a pending-edge entry's enable drives 12 to 15 gate
+cells instead of about 26, and the repair after the tree found 131 fanout
+violations against 256. The worst enable check at a gate cell stays at
+about +0.31 ns after repair (beam, slow), the chip's worst setup path. In shift mode scan_en holds every gate open, as before, and the gated
 leaf buffers are plain buffers on the gated nets.
 
 Other candidates were judged against the breakdown and not taken. The trunk
 and its nodes draw 3.0 mW and the tile buffers 5.3 mW, and smaller or fewer
-stages would lengthen an insertion that is already near its limit. The leaf
-buffers (7.1 mW) are the smallest size that keeps eight registers under the
-clock-pin slew limit (140.8 ps worst at the typical corner, run r26). Repair
-and hold buffers are part of the combinational group (3.8 mW in all).
+stages would lengthen an insertion that is already near its limit. The
+free-running leaf buffers (7.1 mW) stay sg13g2_buf_4. With sg13g2_buf_2
+their clock pins would reach 115.6 ps at the typical corner (68.7 ps now,
+limit 150 ps) and save about 1.1 mW, but the registers that launch the clock
+gates' enables would be clocked later, and the worst enable check would lose
+55 ps (run r26, trial in memory). Repair and hold buffers are part of the
+combinational group (3.8 mW in all).
 
 7 Resets
 ========
