@@ -143,11 +143,61 @@ foreach scene $scenes {
   set corner [lindex [split $scene _] end]
   read_spef -corner $scene $eco_dir/routed/$corner.spef
 }
-# repair_design runs only for a real slew or capacitance miss. It also
-# buffers every net over the fanout limit of 8, where sign-off does not
-# count the antenna diodes: in run r15 two sg13g2_buf_1 put in for a
-# clock-gate enable net with 14 pins took 0.8 ns and left beam setup at
-# -0.241 ns.
+# A slew or capacitance miss is mended by the next size of its net's
+# driver. repair_design buffers every net over the fanout limit of 8 and
+# counts the antenna diodes, where sign-off does not. In release 1.2's
+# first routed trial it mended one SRAM input and split three clock-gate
+# enables with sg13g2_buf_1 (beam setup -0.816 ns), and with every other
+# net held it resized nothing.
+proc upsize_miss_drivers {routed} {
+  set db [ord::get_db]
+  set drivers [dict create]
+  dict for {scene lines} $routed {
+    foreach line $lines {
+      lassign $line kind count names
+      if {$kind ne "electrical" || $count == 0} {
+        continue
+      }
+      if {$count > [llength $names]} {
+        utl::error FLW 45 "ECO: $scene has $count slew or capacitance misses, more than its list names."
+      }
+      foreach name $names {
+        set pin [get_pins -quiet $name]
+        if {[llength $pin] != 1} {
+          set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+        }
+        if {[llength $pin] != 1} {
+          utl::error FLW 46 "ECO: miss pin $name not found."
+        }
+        foreach iterm [[[sta::sta_to_db_pin $pin] getNet] getITerms] {
+          if {[$iterm isOutputSignal]} {
+            dict set drivers [[$iterm getInst] getName] [$iterm getInst]
+          }
+        }
+      }
+    }
+  }
+  dict for {name inst} $drivers {
+    set master [[$inst getMaster] getName]
+    if {![regexp {^(.*)_([0-9]+)$} $master -> family size]} {
+      utl::error FLW 47 "ECO: driver $name ($master) has no sizes."
+    }
+    set next ""
+    foreach candidate {2 4 8 16} {
+      if {$candidate > $size && [$db findMaster ${family}_$candidate] ne "NULL"} {
+        set next ${family}_$candidate
+        break
+      }
+    }
+    if {$next eq ""} {
+      utl::error FLW 48 "ECO: driver $name ($master) has no larger size."
+    }
+    $inst swapMaster [$db findMaster $next]
+    puts "ECO: driver $name resized from $master to $next"
+  }
+}
+
+# Misses at either corner, from the sessions of their own
 set electrical 0
 dict for {scene lines} $routed {
   foreach line $lines {
@@ -161,8 +211,7 @@ dict for {scene lines} $routed {
 }
 global_route -start_incremental
 if {$electrical > 0} {
-  set_max_transition 0.75 [current_design]
-  repair_design -slew_margin 10 -cap_margin 10
+  upsize_miss_drivers $routed
 }
 
 # Hold below the target gets one delay cell ahead of the endpoint, where
