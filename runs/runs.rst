@@ -39,6 +39,8 @@ r22   7bdb0b8  ECO checks        --       --        --       --        --     --
 r23   7bdb0b8  whole run, ECO 1  0.085    0.000     0.042    --        0      2,396,854   r10_eco1.rst
 r24   7bdb0b8  release run       0.085    0.000     0.042    --        0      2,396,854   r10_eco1.rst
 r25   7bdb0b8  power breakdown   --       --        --       --        --     --          r11_power_breakdown.rst
+r26   9b1a7da  clock tree        0.313    0.000     0.210    --        --     2,319,488   r12_low_power_tree.rst
+r27   0a5a0b5  route stage       -0.816   --        0.157    0         0      --          r12_low_power_tree.rst
 ====  =======  ================  =======  ========  =======  ========  =====  ==========  =========================
 
 From r10 on, slacks are sign-off's, with extracted parasitics; its DRC
@@ -50,16 +52,21 @@ stricter deck, marking from 150, on run r17's GDS; runs r21 and r22 are
 trials of ECO 1 on a copy of run r17's build folder (r21 the jumper on one
 net with a full sign-off run, r22 the three jumpers with the project's
 checks, the deck marked from 150 and from 50, and the router probe); run
-r23   7bdb0b8  whole run, ECO 1  0.085    0.000     0.042    --        0      2,396,854   r10_eco1.rst
-sign-off with the release bars on run r23's database. Run r25 is the power
-breakdown of release 1.1 (scripts/power_breakdown.py on run r23's sign-off
-power files and final database), made before any change of release 1.2. From r21 on, the
-overflow column is empty because the ECO runs no router, and the DRC
-column is the sign-off's router_violations figure. Runs r14 and r16 are timed in the route
-stage's own session for each mode and corner, which equals sign-off where
-both were run. Run r12 is run r11's routed database with
-the later ECO and finish stages, and run r13 is r12's with the mended fill
-(record r07_second_signoff.rst).
+r23 is ``make signoff`` from a clean checkout of 7bdb0b8 with ECO 1, and
+run r24 the sign-off with the release bars on run r23's database. Run r25
+is the power breakdown of release 1.1 (scripts/power_breakdown.py on run
+r23's sign-off power files and final database), made before any change of
+release 1.2. Run r26 is release 1.2's clock tree and timing repair on run
+r23's stitched database (variants A, C and D at the clock tree stage, D
+repaired; slacks from the repair log, before routing), and run r27 is
+release 1.2's route stage on run r26's repaired database, outside make
+(slacks after its ECO, from its own timing sessions). For runs r21 to r24
+the overflow column is empty because ECO 1 runs no router, and the DRC
+column is the sign-off's router_violations figure. Runs r14 and r16 are
+timed in the route stage's own session for each mode and corner, which
+equals sign-off where both were run. Run r12 is run r11's routed database
+with the later ECO and finish stages, and run r13 is r12's with the mended
+fill (record r07_second_signoff.rst).
 
 Synthesis area is the whole netlist with the mapper's buffers, SRAMs and
 pads. Placement area is the standard cells and SRAMs after buffer removal,

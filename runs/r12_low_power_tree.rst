@@ -1,0 +1,130 @@
+.. ======================================================================
+.. r12_low_power_tree.rst    Runs r26 to r30: release 1.2, power recovery
+.. ======================================================================
+
+==================================================
+Runs r26 to r30: release 1.2, power recovery
+==================================================
+
+1 The cause
+===========
+
+Release 1.1 used 92.2 mW on the bench workload (typical corner, beam
+mode), 42.0 mW of it in the clock network (run r25,
+r11_power_breakdown.rst). Most of that network ran every cycle to reach
+cells that rarely pass a clock. The 256 clock gates of the pending-edge
+tables, crossing-match entries and hit FIFOs are enabled in 0.15% of the
+workload's cycles on average, but the tree cloned each gate for every
+group of at most three registers within 80 um, because the gate cell
+reached the 150 ps clock-pin slew limit with five. An entry's registers
+are spread over about 630 um (width plus height), so 7,440 registers took
+5,132 gate cells, each a unit on the free-running tree, and 824 branch
+buffers to drive them with the 739 leaf buffers. The gate cells drew
+9.1 mW and the branch buffers 14.4 mW.
+
+The fix puts the wire to the registers on the gated side. Each gate is
+cloned for each cluster of at most 16 of its registers within 200 um,
+and each clone drives one or two gated leaf buffers (sg13g2_buf_4, up to
+eight registers each) that stand beside it. Specification section 6.6
+gives the plan and 13 the budget.
+
+2 Run r26: variants at the clock tree stage
+===========================================
+
+Each variant was built by the clock tree stage from release 1.1's
+stitched database (4_1_scan.odb of run r23) and judged with placement
+parasitics: power by ``scripts/power_estimate.tcl`` with the pin activity
+of run r23's sign-off, clk_core skew and insertion by
+``scripts/clock_skew_insertion.tcl``. The estimate reproduces sign-off's
+92.23 mW on run r23's final database with sign-off's typical SPEF, and
+gives 92.15 mW on its clock tree stage and 92.50 mW after its timing
+repair. The variants are compared in the next table (slow corner for
+insertion and skew).
+
+===========================================  =====  ======  ======  ====  ========  ========  =========  ======  ======
+Variant                                      Gates  Gated   Branch  Tile  Clock mW  Total mW  Insertion  Skew    Skew
+                                                    leaves                                    slow ns    slow    fast
+===========================================  =====  ======  ======  ====  ========  ========  =========  ======  ======
+Release 1.1 (run r23's 4_2_cts.odb)          5,132  0       824     190   42.15     92.15     3.370      0.358   0.180
+A: leaves of 8 in 120 um, clone per 4 leaves 1,339  3,637   337     152   25.21     75.21     3.824      0.812   0.349
+C: clone per 16 in 200 um, 2 buf_8 beside    2,240  2,263   449     153   29.03     79.04     3.494      0.482   0.231
+D: as C with buf_4 leaves                    2,240  2,263   449     153   29.00     79.01     3.483      0.471   0.225
+===========================================  =====  ======  ======  ====  ========  ========  =========  ======  ======
+
+Variant A saved most but failed the tree's limits. Its gate cell drove
+four leaf buffers over up to 250 um (64 fF), and the path to the latest
+register read 0.397 ns in the gate (413 ps slew) and 0.302 ns in the
+leaf buffer behind it:
+
+::
+
+     4    0.064    0.413    0.397   11.559 ^ ...g_entry[29].u_clock_gate.u_gate_clone_6/GCLK (sg13g2_slgcp_1)
+     3    0.028    0.084    0.302   11.861 ^ clkbuf_gated_2022/X (sg13g2_buf_4)
+
+In variant C the leaf buffers stand at the clone, so the gate drives two
+buffer inputs only (19 fF, 0.210 ns); the wire to the registers is the
+leaf buffer's (0.171 ns). The gated registers' mean arrival was 3.386 ns
+against 3.266 ns in release 1.1, the free leaves' 3.220 ns, and the SRAMs'
+3.055 ns. Variant D (buf_4 leaves, whose input is 3.7 fF against 8.6 fF)
+was 11 ps faster at the latest register for the same power, and was taken.
+
+After the six timing repair sessions, variant D estimated 79.33 mW
+against release 1.1's 92.50 mW at the same stage, with beam setup at
++0.313 ns (release 1.1: +0.304 ns) and 131 fanout violations repaired
+against 256, because each enable now drives about nine gate cells instead
+of twenty. The register clock pins' worst slew at the typical corner was
+140.8 ps (a transmit register, the same as release 1.1's).
+
+3 Run r27: trial route, and what it found
+=========================================
+
+The route stage of release 1.2 (flow/lowpower/route.tcl, commit 0a5a0b5)
+ran on a copy of variant D's repaired database in a scratch folder, with
+the stage's own environment, so that it could start while the whole run
+was set up. A first start of it, through make, read release 1.1's repaired
+database: the calling make exports CTS_DB with release 1.1's path, which
+the release 1.2 targets did not override (its key file named
+build/pearlite/4_3_repair.odb). It was stopped at global route, and the
+targets now name CTS_DB (commit 38f14c0).
+
+The trial route itself went as release 1.1's did. Global route had no
+overflow (6,235,423 um). With the SRAM inputs held to what the SRAM's
+own Metal2 leaves of the rule, the repair at global route found 145
+antenna violations against release 1.1's 142 and put in 54 jumpers and
+163 diodes (139 in release 1.1). The detailed route ended with 0
+violations; two antenna rounds put in 46 diodes and 1 more, and the last
+repair with a 5% margin found nothing to add. The routed timing, before
+the ECO, is given in the next table (ns).
+
+===============  =========  ========  ===============
+Scene            Setup WNS  Hold WNS  Hold endpoints
+===============  =========  ========  ===============
+beam slow        +0.194     +0.157    0
+beam fast        +3.146     +0.027    0
+standalone slow  +0.735     +0.157    0
+standalone fast  +3.096     +0.027    0
+shift slow       +1.851     -0.001    1
+shift fast       +3.096     -0.066    21
+===============  =========  ========  ===============
+
+The ECO found one slew miss, at quadrant 2's slew SRAM input A_DIN[6]
+(0.62 ns against the pin's 0.60 ns at the slow corner). Its driver, a
+sg13g2_buf_2, also drives a mux input and a diode that the stricter SRAM
+models had added. The ECO ran repair_design for it, as release 1.0's
+flow does on a real miss, and repair_design also split three
+pending-edge enables of quadrant 3, counting their diodes against the
+fanout limit of 8, with two sg13g2_buf_1 each. After the ECO beam setup
+stood at -0.816 ns on 36 clock-gate enables:
+
+::
+
+     6    0.086    0.548    0.479   10.418 ^ fanout37566/X (sg13g2_buf_1)
+     8    0.143    0.898    0.895   11.314 ^ fanout37565/X (sg13g2_buf_1)
+                   0.898    0.011   11.325 ^ ...g_entry[27].u_clock_gate.u_gate_clone_10/GATE (sg13g2_slgcp_1)
+                                    -0.816   slack (VIOLATED)
+
+This is the weakness that the README listed as open since run r15. The
+ECO now mends a miss by the next size of the net's driver and runs no
+repair_design (commit d0f2164). Held to the missing nets alone,
+repair_design changed nothing; the next size of place31330 (sg13g2_buf_4)
+cleared the miss on the trial's routed database and parasitics.
