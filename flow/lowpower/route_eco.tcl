@@ -136,13 +136,6 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
 }
 
-# Slew and capacitance at both corners, with the extracted parasitics.
-# Cells that the repair adds or resizes take global-route parasitics.
-estimate_parasitics -global_routing
-foreach scene $scenes {
-  set corner [lindex [split $scene _] end]
-  read_spef -corner $scene $eco_dir/routed/$corner.spef
-}
 # A slew or capacitance miss is mended by the next size of its net's
 # driver. repair_design buffers every net over the fanout limit of 8 and
 # counts the antenna diodes, where sign-off does not. In release 1.2's
@@ -212,6 +205,16 @@ dict for {scene lines} $routed {
 global_route -start_incremental
 if {$electrical > 0} {
   upsize_miss_drivers $routed
+}
+
+# Slew and capacitance at both corners come from the extracted
+# parasitics, and cells that the repair adds take global-route parasitics.
+# They are set after the resizing, because a cell changed under estimated
+# parasitics stopped the next insert_buffer (EST-0104, run r28).
+estimate_parasitics -global_routing
+foreach scene $scenes {
+  set corner [lindex [split $scene _] end]
+  read_spef -corner $scene $eco_dir/routed/$corner.spef
 }
 
 # Hold below the target gets one delay cell ahead of the endpoint, where
