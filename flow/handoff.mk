@@ -2,16 +2,16 @@
 # handoff.mk    Hand-off views of the final database
 # ======================================================================
 
-.PHONY: handoff handoff_1_1 handoff_1_0 handoff_cases handoff_notch handoff_pin_table
+.PHONY: handoff handoff_1_2 handoff_1_1 handoff_1_0 handoff_cases handoff_notch handoff_pin_table
 
 HANDOFF_THREADS = 2
 HANDOFF_SDC     = beam.sdc standalone.sdc shift.sdc functional.tcl environment.tcl
 
-# The layout that the views describe: release 1.2's final database and GDS
-# by default; make handoff_1_1 and handoff_1_0 make them from release 1.1's
-# (ECO 1) and 1.0's. The views go to a folder beside the database.
-HANDOFF_DB  ?= $(BUILD_1_2)/6_final.odb
-HANDOFF_GDS ?= $(BUILD_1_2)/6_final.gds
+# The layout that the views describe: release 1.1's (ECO 1) final database
+# and GDS by default; make handoff_1_2 and handoff_1_0 make them from
+# release 1.2's and 1.0's. The views go to a folder beside the database.
+HANDOFF_DB  ?= $(BUILD)/7_eco1.odb
+HANDOFF_GDS ?= $(BUILD)/7_eco1.gds
 HANDOFF      = $(patsubst %/,%,$(dir $(HANDOFF_DB)))/handoff
 
 export HANDOFF HANDOFF_THREADS HANDOFF_DB
@@ -51,6 +51,9 @@ handoff:
 	cat $(HANDOFF)/logs/readback.log; \
 	echo "Hand-off views in $(abspath $(HANDOFF))"; \
 	exit $$status
+
+handoff_1_2:
+	$(MAKE) handoff HANDOFF_DB=$(BUILD_1_2)/6_final.odb HANDOFF_GDS=$(BUILD_1_2)/6_final.gds
 
 handoff_1_1:
 	$(MAKE) handoff HANDOFF_DB=$(BUILD)/7_eco1.odb HANDOFF_GDS=$(BUILD)/7_eco1.gds
