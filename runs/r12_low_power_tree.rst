@@ -128,3 +128,37 @@ ECO now mends a miss by the next size of the net's driver and runs no
 repair_design (commit d0f2164). Held to the missing nets alone,
 repair_design changed nothing; the next size of place31330 (sg13g2_buf_4)
 cleared the miss on the trial's routed database and parasitics.
+
+4 Run r28: whole run from a clean checkout, stopped
+===================================================
+
+``make signoff`` ran on a fresh clone of commit d0f2164 with an empty
+build folder (eight threads, from 04:08). Synthesis, floorplan and
+placement gave release 1.1's databases byte for byte, and the clock tree
+and timing repair gave run r26's variant D byte for byte, so the flow is
+deterministic here too. The route stage repeated run r27 up to the ECO
+(detailed route 19,001 then 4,570 violations in the first two passes, 0
+at the end; the same antenna rounds). The ECO resized the miss's driver
+as intended:
+
+::
+
+    ECO: beam_slow has 1 slew or capacitance misses: {u_core.u_quadrant_2.u_slew.u_sram/A_DIN[6]}
+    ECO: driver place31330 resized from sg13g2_buf_2 to sg13g2_buf_4
+    [ERROR EST-0104] inconsistent parasitics state
+    Error: route.tcl, 185 EST-0104
+
+The first delay cell's insert_buffer stopped the session: the resizing
+was done under parasitics that had been estimated before it. A session
+on run r28's routed database showed it alone (swapMaster or replace_cell,
+then insert_buffer: EST-0104), and that estimating again after the change
+lets insert_buffer go on. The ECO now resizes before it sets its
+parasitics (commit 7074983). Two earlier starts of run r28 were stopped
+by hand within minutes: the first when the release 1.2 targets read
+release 1.1's repaired database (section 3), the second for the antenna
+margin step of commit 0a5a0b5.
+
+A new whole run from a clean checkout takes about four hours with
+sign-off, which the session could not hold after 05:56. ``make signoff``
+therefore signs off release 1.1 again, as run r23 did, and release 1.2
+keeps its own target (``make signoff_1_2``).

@@ -44,8 +44,29 @@ RTL freeze holds from commit 4b523a9.
 
 **Release 1.0** is made from commit 7aece87 (runs r17 and r18, record
 [runs/r09_release.rst](runs/r09_release.rst)); `make signoff_1_0` runs
-its sign-off configuration, `signoff/pearlite.toml`, on release 1.0's
-layout.
+its sign-off configuration, now `signoff/pearlite-1.0.toml`, on release
+1.0's layout.
+
+**Release 1.2** (power recovery, goal at most 83.0 mW on the bench
+workload) is not signed off. Its flow builds in build/pearlite-1.2 from
+release 1.1's netlist with `make signoff_1_2`, under the configuration
+`signoff/pearlite.toml` (the locked limits plus the goal `power_mw` at
+most 83.0, with `clock_power_mw` recorded). The change, planned in the
+specification's sections 6.6 and 13 and reviewed (design review items P1
+to P9), puts gated leaf buffers beside the clock gates of the
+pending-edge tables, crossing-match entries and hit FIFOs, so that 2,240
+gate cells stand on the free-running tree instead of 5,132, and 449
+branch buffers instead of 824. It was estimated at 79.3 mW after timing
+repair with placement parasitics (run r26, against 92.5 mW for release
+1.1 at the same stage). The route holds each SRAM input to what the
+SRAM's own Metal2 leaves of the antenna rule. The whole run from a clean
+checkout (run r28) stopped in its route stage's ECO (EST-0104), after
+the trial route (run r27) had shown the ECO's repair_design splitting
+clock-gate enables; both are fixed, and run r29 routes release 1.2 again
+from run r28's repaired database (record
+[runs/r12_low_power_tree.rst](runs/r12_low_power_tree.rst)). Until
+release 1.2 passes from a clean checkout, `make signoff` signs off
+release 1.1 as run r23 did, and `make handoff` makes release 1.1's views.
 
 ## Targets and results
 
@@ -102,8 +123,26 @@ of three nets.
 | Logic cells, first synthesis (run r01) | planned about 31,000 | 55,300 at CROSS_DEPTH 6, 69,755 at 8 |  |
 | Logic cells by unit, hierarchy kept, CROSS_DEPTH 6 (make unit_size, RTL of 4181fd8) | corrected plan 55,300 | 60,206: quadrants 4 x 12,510 (crossing match 5,617 each), rest of the core 10,166 |  |
 | Logic cells, final netlist (sign-off count) |  | 54,616 | the same |
-| Power, bench workload, typical | (none) | 92.2 mW | the same |
+| Power, bench workload, typical | 83.0 mW (release 1.2's goal) | 92.2 mW (clock network 42.0) | the same |
 | Hand-off views built and read back (make handoff on ECO 1's database) | 16 views | 16 of 16 pass: GDS 169.7 MB, LEF 0.62 MB, netlists 14.8 / 25.5 MB, SPEF 90.4 MB a corner, six Liberty models of 27 kB (port slacks within 0.078 / 0.046 / 0.032 ns of the layout at slow / typ / fast), three SDC; netlists, models and SDC byte-identical to release 1.0's | 16 of 16 pass |
+
+The power of release 1.1 by group (run r25, from run r23's sign-off power
+files) and release 1.2's estimate after timing repair with placement
+parasitics (run r26) are given in the next table, in mW at the typical
+corner on the bench workload in beam mode.
+
+| Group | Release 1.1 (r25) | Release 1.2 estimate (r26) |
+|---|---|---|
+| Clock network | 42.0 | 29.0 |
+| Registers | 26.0 | 26.0 |
+| Logic | 3.8 | 3.9 |
+| SRAMs | 8.1 | 8.1 |
+| Pads | 12.4 | 12.4 |
+| Total | 92.2 | 79.3 |
+
+The estimate (`make power_estimate`) gives 92.2 mW on release 1.1's final
+database with sign-off's typical parasitics, equal to sign-off's figure,
+and 92.5 mW on its repaired database; it is not a sign-off figure.
 
 ## Status
 
@@ -121,12 +160,21 @@ against release 1.0 (run r23, SIGNOFF PASS from a clean checkout), release
 16 views read back). The SRAM input over the antenna rule by the stricter
 deck (241.3 in release 1.0) is mended with the two inputs over 180 next
 to it; the stricter deck on release 1.1's GDS finds no gate over 200.
-The landing checks (`make test`) pass on clean clones of 0813bdd (13 of
-13 steps, 1,168 s) and of 7375bf3 (13 of 13 steps, 1,537 s on a loaded
-machine); later commits change only the README and the run records.
+The power breakdown of release 1.1 by group, unit and clock-tree stage
+(run r25) and release 1.2's flow, plan, review and trial runs (r26, r27)
+are in place. The landing checks (`make test`) pass on clean clones of
+0813bdd (13 of 13 steps, 1,168 s), 7375bf3 (13 of 13, 1,537 s) and
+d0f2164 (13 of 13, 1,469 s); the later commits change release 1.2's
+route script, the make targets of release 1.2, documents and run records.
 
 Open:
 
+* Release 1.2 is not signed off (see above). Its power goal of 83.0 mW
+  has only the estimate of run r26 (79.3 mW), and its routed layout,
+  sign-off, stricter antenna deck and hand-off views are not yet made
+  from a clean checkout. The RTL candidates for a later release (102
+  register banks on free-running clocks that change in under 2% of
+  cycles, about 8.3 mW) are listed in the breakdown, section 9.
 * Standard-cell gates near the antenna rule by the stricter deck: 291
   gate polygons of standard cells lie between 150 and 200 (70 over 180,
   24 over 190, the highest 199.6; run r23), the same as in release 1.0
@@ -144,7 +192,10 @@ Open:
 * repair_design counts antenna diodes against the fanout limit, where
   sign-off does not, so an ECO that does find a slew or capacitance miss
   can still split nets that met every limit (run r15). Runs r16, r17 and
-  r23 found no such miss, so the route stage's ECO ran no repair_design.
+  r23 found no such miss, so release 1.1's route stage ran no
+  repair_design. Release 1.2's trial route did find one (run r27) and
+  split three clock-gate enables; its ECO now sizes the miss's driver
+  instead.
 * The Liberty models have no arcs for the transmit bus, scan_in[3] and
   scan_out, whose clocks are made inside the chip; the integration notes
   give their flat timing instead.
@@ -175,14 +226,18 @@ Verilator, Icarus Verilog, KLayout and the IHP SG13G2 kit (`$PDK_ROOT`).
 | `make finish`, `make gds` | release 1.0's final database and GDS with seal ring and fill; the hand-off views (GDS, LEF, Liberty and SPEF per corner, netlist, SDC per mode) are read back in the tools that use them |
 | `make unit_size` | the RTL synthesized with its hierarchy kept, logic cells by unit |
 | `make signoff` | rebuilds release 1.0's final database, applies ECO 1 (`make eco1`, `make eco1_gds`, `make eco1_extract`), runs `signoff run signoff/pearlite-eco1.toml --record`, `make final_checks` and `make eco1_net_report` on the ECO's database, and the stricter antenna deck on its GDS |
-| `make signoff_1_0` | release 1.0's sign-off: `signoff run signoff/pearlite.toml --record` and `make final_checks` on `6_final.odb` and its GDS |
+| `make signoff_1_0` | release 1.0's sign-off: `signoff run signoff/pearlite-1.0.toml --record` and `make final_checks` on `6_final.odb` and its GDS |
+| `make cts_1_2`, `route_1_2`, `gds_1_2` | release 1.2's stages in `build/pearlite-1.2`, from release 1.1's netlist, with the scripts of `flow/lowpower` (gated leaf buffers in the clk_core tree, SRAM input antenna models in the route, driver sizing for a miss in the route stage's ECO) |
+| `make signoff_1_2` | release 1.2's sign-off: `signoff run signoff/pearlite.toml --record`, `make final_checks` on its final database and the stricter antenna deck on its GDS |
+| `make power_estimate` | workload power of any stage's database (`ESTIMATE_DB`) with placement parasitics and the pin activity of an earlier sign-off run (`ESTIMATE_ACTIVITY`), for judging a change before routing |
+| `make power_breakdown` | a sign-off run's power by group, unit, clock-tree stage, register clock pins and clock-gate class, with clock-gating candidates for the RTL (`BREAKDOWN_FLAGS="--summary F"` or `"--compare F"` for before and after) |
 | `make final_checks` | the project's checks on a final layout (release 1.0's by default, `FINAL_DB` and `FINAL_SPEF` for another): floorplan and utilization, TopMetal2 spacing, signal layers, clk_core skew, insertion and clock slew with the routed parasitics, scan shift through every chain, SRAM input hold, the slew and load margin of the nets into SRAM and pad inputs (a report), four-state reset |
 | `make eco1` | ECO 1 (`eco/eco1.py` with `eco/eco1_jumpers.txt`) on `6_final.odb`: `7_eco1.odb`, `.def`, `.v`; fails unless only the patched nets change |
 | `make eco1_net_report` | capacitance, slew and setup or hold slack at each patched SRAM pin, before and after ECO 1, every mode at slow and fast |
 | `make check_antenna_strict` | the GDS (`STRICT_GDS`, from `STRICT_DB`) under a stricter copy of the kit's antenna deck made at run time from the kit's file, marking from 150 and failing over 200, with the SRAM pin named behind each marked SRAM gate (about 40 minutes on one thread) |
 | `make check_eco1_cases`, `make check_antenna_gate_pins_cases` | the ECO script on a patch with a wrong BEFORE text, and the pin naming with a pin box taken out: each must fail |
-| `make handoff` | hand-off views of ECO 1's database (`make handoff_1_0` for release 1.0's) |
-| `signoff run signoff/pearlite-eco1.toml` | the full sign-off of release 1.1, the project's sign-off tool (`signoff/pearlite.toml` for release 1.0) |
+| `make handoff` | hand-off views of ECO 1's database (`make handoff_1_2` and `make handoff_1_0` for release 1.2's and 1.0's) |
+| `signoff run signoff/pearlite-eco1.toml` | the full sign-off of release 1.1, the project's sign-off tool (`signoff/pearlite.toml` for release 1.2, `signoff/pearlite-1.0.toml` for release 1.0) |
 
 The test command is `make test`, which `.ci/run` calls. It runs the
 function sign-off beside the flow, and the checks of the placed and
@@ -221,9 +276,9 @@ with one signal wire added on TopMetal1.
 | `rtl/` | SystemVerilog, one module per file, top `pearlite` |
 | `tb/`, `model/`, `tests/cases/` | testbench, Python reference model, generated cases and their generator |
 | `sdc/` | constraints of the modes beam, standalone and shift |
-| `flow/` | synthesis settings and the Tcl stages after synthesis, with the pin order |
+| `flow/` | synthesis settings and the Tcl stages after synthesis, with the pin order; `flow/lowpower/` the stages of release 1.2 that differ |
 | `scripts/` | the project's own checks and reports |
-| `signoff/` | sign-off configurations (release 1.0, ECO 1, their shared part) and the locked limits |
+| `signoff/` | sign-off configurations (release 1.2 as `pearlite`, release 1.1 as `pearlite-eco1`, release 1.0, their shared part) and the locked limits |
 | `eco/` | ECO 1: the drawn change, its script, make rules, net report, pictures and the router probe |
 | `doc/` | specification, interface, integration notes, verification plan, design review |
 | `runs/` | run table and run records |
