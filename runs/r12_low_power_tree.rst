@@ -162,3 +162,93 @@ A new whole run from a clean checkout takes about four hours with
 sign-off, which the session could not hold after 05:56. ``make signoff``
 therefore signs off release 1.1 again, as run r23 did, and release 1.2
 keeps its own target (``make signoff_1_2``).
+
+5 Run r29: release 1.2's layout and its checks
+==============================================
+
+Run r29 is ``make gds_1_2`` at commit 7074983 in run r28's checkout and
+build folder: the keys held every stage up to the timing repair, which
+run r28 had built from the clean checkout, and only the route stage and
+the stages after it ran again (05:58 to 07:22). It is therefore not a
+whole run from a clean checkout, and release 1.2 is not declared from
+it. The route repeated run r28's up to the ECO, and the ECO then went
+through:
+
+::
+
+    ECO: driver place31330 resized from sg13g2_buf_2 to sg13g2_buf_4
+    ECO: 26 hold endpoints under 0.05 ns, 26 delay cells, 0 left for lack of setup slack:
+    ECO: 0 setup endpoints under 0 at the slow corner
+    ECO: 26 cells added, 1 resized or moved, 54 nets touched, 0 wires removed
+    Antenna margin repair: 0 diodes
+    Routed DRC violations after the ECO: 0
+
+The sign-off ran on the layout in two parts beside the project's checks,
+so that the figures came within the session: the power check with the
+gate-level benches (``--only gatesim,power,goals``), and every layout and
+timing check but DRC (``--only`` with size, equiv, structure, crossings,
+placement, macros, grid, routing, antenna, ir, lvs, corners, parasitics,
+slack, clocks, electrical, sdc, constrained and exceptions). The power
+run's goals item could not judge the goals on the bench and the outline,
+whose figures come from checks that it left out; its power_mw and
+clock_power_mw were computed. DRC was not run on run r29's GDS.
+
+::
+
+    PASS  gatesim      24 of 24 items passed, 1299 s
+    PASS  power        6 of 6 items passed, 709 s
+    figures: power_mw=78.983
+    PASS  slack        78 of 78 items passed, 276 s
+    PASS  clocks       30 of 30 items passed, 548 s
+    PASS  electrical   28 of 28 items passed, 258 s
+    PASS  routing      5 of 5 items passed, 763 s
+    PASS  ir           2 of 2 items passed, 943 s
+
+Power fell from 92.23 to 78.98 mW, 14.4% under release 1.1 and 4.0 mW
+under the goal of 83.0 mW. The whole saving is in the clock network
+(41.98 to 28.74 mW), and the other groups moved by under 0.01 mW. By
+tree stage (r12_power_breakdown.rst, section 6) the gate cells fell by
+5.14 mW, the branch buffers by 6.52 mW and the tile buffers by 1.53 mW,
+as the plan of specification 6.6 expected (5.1, 6.6 and 1.0 mW), and the
+2,263 gated leaf buffers drew 0.04 mW. The sign-off slacks are given in
+the next table beside release 1.1's (run r23), in ns.
+
+===============  ======  ==========  ==========  ==========  ==========
+Mode             Corner  Setup r29   Setup r23   Hold r29    Hold r23
+===============  ======  ==========  ==========  ==========  ==========
+beam             slow    +0.194      +0.085      +0.157      +0.163
+beam             typ     +2.506      +2.534      +0.094      +0.098
+beam             fast    +3.146      +3.147      +0.053      +0.051
+standalone       slow    +0.735      +0.759      +0.157      +0.163
+standalone       typ     +2.456      +2.484      +0.094      +0.098
+standalone       fast    +3.096      +3.097      +0.053      +0.051
+shift            slow    +1.851      +1.854      +0.157      +0.163
+shift            typ     +2.643      +2.645      +0.083      +0.097
+shift            fast    +3.096      +3.097      +0.017      +0.042
+===============  ======  ==========  ==========  ==========  ==========
+
+The worst beam setup path is still a pending-edge enable at a gate clone
+(quadrant 1, entry 31), now with 0.194 ns. The thinnest hold is in shift
+mode at the fast corner, +0.017 ns from the link's lost-word Gray count
+into its synchronizer (r12_worst_paths.rst), against +0.042 ns in release
+1.1. The multiplexer's gating checks stayed within 9 ps of release 1.1's
+(setup +1.851 ns, hold +0.458 ns at worst).
+
+The project's final checks on run r29's database with its route stage's
+parasitics all passed (make final_checks_1_2, 10 minutes). clk_core
+insertion from clk_beam is 3.234 ns at the slow corner and 1.386 ns at
+the fast one, with skew 0.517 and 0.206 ns (release 1.1: 3.132 and
+1.345 ns, 0.379 and 0.167 ns); from clk_local 3.230 and 1.385 ns. The
+routed insertion lay 0.23 ns under the estimate of run r26, and the skew
+0.05 ns over it. The least SRAM input slew margin is +0.066 ns (quadrant 2
+slew SRAM A_DIN[2]; release 1.1 +0.025 ns), pads +2.077 ns, SRAM input
+hold +0.053 ns at worst, scan shift passes through the four chains, and
+the floorplan, TopMetal2, signal-layer and four-state checks pass.
+
+make handoff on run r29's database (in run r28's checkout, whose default
+is release 1.2's database) built and read back all 16 views (0 failed):
+GDS 166,281,032 B, LEF 610,269 B, netlists 13,723,778 and 24,670,015 B
+(85,048 and 228,487 instances), SPEF 86,583,084 B a corner, six Liberty
+models of 27,148 to 27,156 B with port slacks within 0.078 / 0.046 /
+0.032 ns of the layout at slow / typ / fast. Against release 1.1's views,
+the three SDC files are byte-identical and every other view changed.

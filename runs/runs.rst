@@ -41,6 +41,8 @@ r24   7bdb0b8  release run       0.085    0.000     0.042    --        0      2,
 r25   7bdb0b8  power breakdown   --       --        --       --        --     --          r11_power_breakdown.rst
 r26   9b1a7da  clock tree        0.313    0.000     0.210    --        --     2,319,488   r12_low_power_tree.rst
 r27   0a5a0b5  route stage       -0.816   --        0.157    0         0      --          r12_low_power_tree.rst
+r28   d0f2164  route, stopped    --       --        --       0         0      --          r12_low_power_tree.rst
+r29   7074983  sign-off, part    0.194    0.000     0.157    0         0      --          r12_low_power_tree.rst
 ====  =======  ================  =======  ========  =======  ========  =====  ==========  =========================
 
 From r10 on, slacks are sign-off's, with extracted parasitics; its DRC
@@ -60,10 +62,13 @@ release 1.2. Run r26 is release 1.2's clock tree and timing repair on run
 r23's stitched database (variants A, C and D at the clock tree stage, D
 repaired; slacks from the repair log, before routing), and run r27 is
 release 1.2's route stage on run r26's repaired database, outside make
-(slacks after its ECO, from its own timing sessions). For runs r21 to r24
-the overflow column is empty because ECO 1 runs no router, and the DRC
-column is the sign-off's router_violations figure. Runs r14 and r16 are
-timed in the route stage's own session for each mode and corner, which
+(slacks after its ECO, from its own timing sessions). Run r28 is ``make
+signoff`` from a clean checkout of d0f2164, stopped in the route stage's
+ECO, and run r29 the route stage and the stages after it again at 7074983
+in run r28's build folder, with every sign-off check but DRC. For runs r21
+to r24 the overflow column is empty because ECO 1 runs no router, and the
+DRC column is the sign-off's router_violations figure. Runs r14 and r16
+are timed in the route stage's own session for each mode and corner, which
 equals sign-off where both were run. Run r12 is run r11's routed database
 with the later ECO and finish stages, and run r13 is r12's with the mended
 fill (record r07_second_signoff.rst).

@@ -48,25 +48,34 @@ its sign-off configuration, now `signoff/pearlite-1.0.toml`, on release
 1.0's layout.
 
 **Release 1.2** (power recovery, goal at most 83.0 mW on the bench
-workload) is not signed off. Its flow builds in build/pearlite-1.2 from
-release 1.1's netlist with `make signoff_1_2`, under the configuration
-`signoff/pearlite.toml` (the locked limits plus the goal `power_mw` at
-most 83.0, with `clock_power_mw` recorded). The change, planned in the
-specification's sections 6.6 and 13 and reviewed (design review items P1
-to P9), puts gated leaf buffers beside the clock gates of the
-pending-edge tables, crossing-match entries and hit FIFOs, so that 2,240
-gate cells stand on the free-running tree instead of 5,132, and 449
-branch buffers instead of 824. It was estimated at 79.3 mW after timing
-repair with placement parasitics (run r26, against 92.5 mW for release
-1.1 at the same stage). The route holds each SRAM input to what the
-SRAM's own Metal2 leaves of the antenna rule. The whole run from a clean
-checkout (run r28) stopped in its route stage's ECO (EST-0104), after
-the trial route (run r27) had shown the ECO's repair_design splitting
-clock-gate enables; both are fixed, and run r29 routes release 1.2 again
-from run r28's repaired database (record
-[runs/r12_low_power_tree.rst](runs/r12_low_power_tree.rst)). Until
+workload) is built and checked but not yet declared, because its layout
+has not yet come from a whole run on a clean checkout. Its flow builds in
+build/pearlite-1.2 from release 1.1's netlist with `make signoff_1_2`,
+under the configuration `signoff/pearlite.toml` (the locked limits plus
+the goal `power_mw` at most 83.0, with `clock_power_mw` recorded). The
+change, planned in the specification's sections 6.6 and 13 and reviewed
+(design review items P1 to P9), puts gated leaf buffers beside the clock
+gates of the pending-edge tables, crossing-match entries and hit FIFOs, so
+that 2,240 gate cells stand on the free-running tree instead of 5,132, and
+449 branch buffers instead of 824. The route holds each SRAM input to what
+the SRAM's own Metal2 leaves of the antenna rule, and its ECO mends a slew
+or capacitance miss by the next size of the driver. Run r29 (`make
+gds_1_2` at commit 7074983 on run r28's build folder, whose stages up to
+the timing repair a clean checkout had built) gave the layout in
+[doc/images/layout_1_2.png](doc/images/layout_1_2.png). On it the sign-off
+tool's power check gave **78.98 mW** (release 1.1: 92.23 mW), the clock
+network 28.74 mW (41.98), and its timing, clock, electrical, routing,
+antenna, IR, equivalence and crossing checks passed (run without DRC);
+the project's final checks passed and `make handoff` read back all 16
+views. The whole run from a clean checkout (run r28) stopped in the route
+stage's ECO (EST-0104), after the trial route (run r27) had shown the
+ECO's repair_design splitting clock-gate enables; both are fixed. Until
 release 1.2 passes from a clean checkout, `make signoff` signs off
 release 1.1 as run r23 did, and `make handoff` makes release 1.1's views.
+Records: [runs/r11_power_breakdown.rst](runs/r11_power_breakdown.rst)
+(before), [runs/r12_low_power_tree.rst](runs/r12_low_power_tree.rst),
+[runs/r12_power_breakdown.rst](runs/r12_power_breakdown.rst) (after) and
+[runs/r12_worst_paths.rst](runs/r12_worst_paths.rst).
 
 ## Targets and results
 
@@ -126,23 +135,30 @@ of three nets.
 | Power, bench workload, typical | 83.0 mW (release 1.2's goal) | 92.2 mW (clock network 42.0) | the same |
 | Hand-off views built and read back (make handoff on ECO 1's database) | 16 views | 16 of 16 pass: GDS 169.7 MB, LEF 0.62 MB, netlists 14.8 / 25.5 MB, SPEF 90.4 MB a corner, six Liberty models of 27 kB (port slacks within 0.078 / 0.046 / 0.032 ns of the layout at slow / typ / fast), three SDC; netlists, models and SDC byte-identical to release 1.0's | 16 of 16 pass |
 
-The power of release 1.1 by group (run r25, from run r23's sign-off power
-files) and release 1.2's estimate after timing repair with placement
-parasitics (run r26) are given in the next table, in mW at the typical
-corner on the bench workload in beam mode.
+The power by group of release 1.1 (run r25, from run r23's sign-off power
+files), release 1.2's estimate after timing repair with placement
+parasitics (run r26) and the sign-off power check on release 1.2's routed
+layout (run r29, not yet from a clean checkout) are given in the next
+table, in mW at the typical corner on the bench workload in beam mode.
 
-| Group | Release 1.1 (r25) | Release 1.2 estimate (r26) |
-|---|---|---|
-| Clock network | 42.0 | 29.0 |
-| Registers | 26.0 | 26.0 |
-| Logic | 3.8 | 3.9 |
-| SRAMs | 8.1 | 8.1 |
-| Pads | 12.4 | 12.4 |
-| Total | 92.2 | 79.3 |
+| Group | Release 1.1 (r25) | Release 1.2 estimate (r26) | Release 1.2 layout (r29) |
+|---|---|---|---|
+| Clock network | 41.98 | 29.0 | 28.74 |
+| Registers | 26.02 | 26.0 | 26.02 |
+| Logic | 3.78 | 3.9 | 3.79 |
+| SRAMs | 8.07 | 8.1 | 8.07 |
+| Pads | 12.38 | 12.4 | 12.38 |
+| Total | 92.23 | 79.3 | 78.98 |
 
 The estimate (`make power_estimate`) gives 92.2 mW on release 1.1's final
 database with sign-off's typical parasitics, equal to sign-off's figure,
 and 92.5 mW on its repaired database; it is not a sign-off figure.
+
+Release 1.2's thin margins against release 1.1's (run r29 against run
+r23): beam setup at slow +0.194 ns (+0.085), the least hold at fast
++0.017 ns in shift mode (+0.042) and +0.053 ns in beam and standalone
+(+0.051), the least SRAM input slew margin +0.066 ns (+0.025), clk_core
+insertion 3.234 ns (3.132) and skew 0.517 ns (0.379) at slow.
 
 ## Status
 
@@ -169,12 +185,15 @@ route script, the make targets of release 1.2, documents and run records.
 
 Open:
 
-* Release 1.2 is not signed off (see above). Its power goal of 83.0 mW
-  has only the estimate of run r26 (79.3 mW), and its routed layout,
-  sign-off, stricter antenna deck and hand-off views are not yet made
-  from a clean checkout. The RTL candidates for a later release (102
-  register banks on free-running clocks that change in under 2% of
-  cycles, about 8.3 mW) are listed in the breakdown, section 9.
+* Release 1.2 is not declared: `make signoff` from a clean checkout of
+  its flow has not run to its end (run r28 stopped in the route stage's
+  ECO, since fixed), and `signoff run --release` has not run on it. On
+  run r29's layout the power goal is met (78.98 mW) and every sign-off
+  check that ran passed, but DRC was not run on its GDS. The README's
+  targets table still gives release 1.1's figures. The RTL candidates for
+  a later release (102 register banks on free-running clocks that change
+  in under 2% of cycles, about 8.3 mW) are listed in the breakdown,
+  section 9.
 * Standard-cell gates near the antenna rule by the stricter deck: 291
   gate polygons of standard cells lie between 150 and 200 (70 over 180,
   24 over 190, the highest 199.6; run r23), the same as in release 1.0
