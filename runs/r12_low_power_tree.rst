@@ -252,3 +252,20 @@ GDS 166,281,032 B, LEF 610,269 B, netlists 13,723,778 and 24,670,015 B
 models of 27,148 to 27,156 B with port slacks within 0.078 / 0.046 /
 0.032 ns of the layout at slow / typ / fast. Against release 1.1's views,
 the three SDC files are byte-identical and every other view changed.
+
+The stricter antenna deck (make antenna_strict_1_2 on run r29's GDS,
+about an hour beside the other checks) passed:
+
+::
+
+    antenna_strict: 1082 markers on 249 gate polygons, marked from 150, limit 200
+    antenna_strict: 249 gate polygons at or over 150, 0 over 200
+    PASS antenna_strict: no gate over 200
+
+Release 1.1's GDS had 297 polygons from 150 up. The SRAM inputs from 150
+up are quadrant 0's ring A_ADDR[6] (186.2), quadrant 3's slew A_DIN[10]
+(182.9) and quadrant 2's slew A_WEN (163.5), with no drawn change. The
+highest standard-cell gate reads 199.1, which the route's own check,
+with its 5% margin, did not see as near the rule. The static IR drop of
+the sign-off run is 5.01 mV on VDD and 5.69 mV on VSS (0.42% and 0.47%;
+release 1.1 0.474% and 0.486%).
