@@ -66,8 +66,9 @@ the timing repair a clean checkout had built) gave the layout in
 tool's power check gave **78.98 mW** (release 1.1: 92.23 mW), the clock
 network 28.74 mW (41.98), and its timing, clock, electrical, routing,
 antenna, IR, equivalence and crossing checks passed (run without DRC);
-the project's final checks passed and `make handoff` read back all 16
-views. The whole run from a clean checkout (run r28) stopped in the route
+the project's final checks passed, the stricter antenna deck found no
+gate over 200 on its GDS (SRAM inputs at most 186.2, standard cells at
+most 199.1, no drawn change), and `make handoff` read back all 16 views. The whole run from a clean checkout (run r28) stopped in the route
 stage's ECO (EST-0104), after the trial route (run r27) had shown the
 ECO's repair_design splitting clock-gate enables; both are fixed. Until
 release 1.2 passes from a clean checkout, `make signoff` signs off
