@@ -269,3 +269,18 @@ highest standard-cell gate reads 199.1, which the route's own check,
 with its 5% margin, did not see as near the rule. The static IR drop of
 the sign-off run is 5.01 mV on VDD and 5.69 mV on VSS (0.42% and 0.47%;
 release 1.1 0.474% and 0.486%).
+
+The second sign-off part ended after LVS (08:28):
+
+::
+
+    PASS  lvs          22 of 22 items passed, 3709 s
+    SIGNOFF PARTIAL pearlite (not signed off): 19 passed; not run: lock, design, bench, coverage,
+    mutants, gatesim, rtl, frozen, power, drc, rebuilt, levels, goals, faults, record
+
+Its figures against release 1.1's (run r23): cell area 1,538,740 um2
+(1,613,016), wire length 4,595,153 um (4,698,544), vias 576,384
+(600,990), clock-pin slew at the typical corner 87.9 ps (118.8), and the
+same 54,616 logic cells. The kit's DRC on run r29's GDS
+(``--only drc``) started at 07:52 and had not ended when these records
+were written; DRC of release 1.2 is open.

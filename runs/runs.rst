@@ -42,7 +42,7 @@ r25   7bdb0b8  power breakdown   --       --        --       --        --     --
 r26   9b1a7da  clock tree        0.313    0.000     0.210    --        --     2,319,488   r12_low_power_tree.rst
 r27   0a5a0b5  route stage       -0.816   --        0.157    0         0      --          r12_low_power_tree.rst
 r28   d0f2164  route, stopped    --       --        --       0         0      --          r12_low_power_tree.rst
-r29   7074983  sign-off, part    0.194    0.000     0.157    0         0      --          r12_low_power_tree.rst
+r29   7074983  sign-off, part    0.194    0.000     0.157    0         0      2,322,578   r12_low_power_tree.rst
 ====  =======  ================  =======  ========  =======  ========  =====  ==========  =========================
 
 From r10 on, slacks are sign-off's, with extracted parasitics; its DRC

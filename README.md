@@ -65,7 +65,8 @@ the timing repair a clean checkout had built) gave the layout in
 [doc/images/layout_1_2.png](doc/images/layout_1_2.png). On it the sign-off
 tool's power check gave **78.98 mW** (release 1.1: 92.23 mW), the clock
 network 28.74 mW (41.98), and its timing, clock, electrical, routing,
-antenna, IR, equivalence and crossing checks passed (run without DRC);
+antenna, IR, equivalence, crossing and LVS checks passed (19 of the 19
+run; DRC had not ended when this was written);
 the project's final checks passed, the stricter antenna deck found no
 gate over 200 on its GDS (SRAM inputs at most 186.2, standard cells at
 most 199.1, no drawn change), and `make handoff` read back all 16 views. The whole run from a clean checkout (run r28) stopped in the route
@@ -180,9 +181,9 @@ to it; the stricter deck on release 1.1's GDS finds no gate over 200.
 The power breakdown of release 1.1 by group, unit and clock-tree stage
 (run r25) and release 1.2's flow, plan, review and trial runs (r26, r27)
 are in place. The landing checks (`make test`) pass on clean clones of
-0813bdd (13 of 13 steps, 1,168 s), 7375bf3 (13 of 13, 1,537 s) and
-d0f2164 (13 of 13, 1,469 s); the later commits change release 1.2's
-route script, the make targets of release 1.2, documents and run records.
+0813bdd (13 of 13 steps, 1,168 s), 7375bf3 (13 of 13, 1,537 s),
+d0f2164 (13 of 13, 1,469 s) and e05e5b0 (13 of 13, 1,798 s on a loaded
+machine); the later commits change only the README and the run records.
 
 Open:
 
