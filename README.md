@@ -66,16 +66,17 @@ the timing repair a clean checkout had built) gave the layout in
 tool's power check gave **78.98 mW** (release 1.1: 92.23 mW), the clock
 network 28.74 mW (41.98), and its timing, clock, electrical, routing,
 antenna, IR, equivalence, crossing and LVS checks passed (19 of the 19
-run; DRC had not ended when this was written);
-the project's final checks passed, the stricter antenna deck found no
-gate over 200 on its GDS (SRAM inputs at most 186.2, standard cells at
-most 199.1, no drawn change), and `make handoff` read back all 16 views. The whole run from a clean checkout (run r28) stopped in the route
-stage's ECO (EST-0104), after the trial route (run r27) had shown the
-ECO's repair_design splitting clock-gate enables; both are fixed. Until
-release 1.2 passes from a clean checkout, `make signoff` signs off
-release 1.1 as run r23 did, and `make handoff` makes release 1.1's views.
-Records: [runs/r11_power_breakdown.rst](runs/r11_power_breakdown.rst)
-(before), [runs/r12_low_power_tree.rst](runs/r12_low_power_tree.rst),
+run; DRC had not ended when this was written); the project's final checks
+passed, the stricter antenna deck found no gate over 200 on its GDS (SRAM
+inputs at most 186.2, standard cells at most 199.1, no drawn change), and
+`make handoff` read back all 16 views. The whole run from a clean checkout
+(run r28) stopped in the route stage's ECO (EST-0104), after the trial
+route (run r27) had shown the ECO's repair_design splitting clock-gate
+enables; both are fixed. Until release 1.2 passes from a clean checkout,
+`make signoff` signs off release 1.1 as run r23 did, and `make handoff`
+makes release 1.1's views. Records:
+[runs/r11_power_breakdown.rst](runs/r11_power_breakdown.rst) (before),
+[runs/r12_low_power_tree.rst](runs/r12_low_power_tree.rst),
 [runs/r12_power_breakdown.rst](runs/r12_power_breakdown.rst) (after) and
 [runs/r12_worst_paths.rst](runs/r12_worst_paths.rst).
 
@@ -191,11 +192,11 @@ Open:
   its flow has not run to its end (run r28 stopped in the route stage's
   ECO, since fixed), and `signoff run --release` has not run on it. On
   run r29's layout the power goal is met (78.98 mW) and every sign-off
-  check that ran passed, but DRC was not run on its GDS. The README's
-  targets table still gives release 1.1's figures. The RTL candidates for
-  a later release (102 register banks on free-running clocks that change
-  in under 2% of cycles, about 8.3 mW) are listed in the breakdown,
-  section 9.
+  check that ran passed, but the kit DRC on its GDS had not ended when
+  this was written. The targets table above still gives release 1.1's
+  figures. The RTL candidates for a later release (102 register banks on
+  free-running clocks that change in under 2% of cycles, about 8.3 mW)
+  are listed in the breakdown, section 9.
 * Standard-cell gates near the antenna rule by the stricter deck: 291
   gate polygons of standard cells lie between 150 and 200 (70 over 180,
   24 over 190, the highest 199.6; run r23), the same as in release 1.0
