@@ -119,20 +119,19 @@ power_breakdown:
 # Sign-off
 # ----------------------------------------------------------------------
 
-# make signoff_1_2 builds release 1.2 in its own folder and runs its
+# make signoff builds release 1.2 in its own folder and runs its
 # configuration (signoff/pearlite.toml), the project's own checks on its
 # final database and the stricter antenna deck on its GDS. make
 # signoff_1_1 rebuilds release 1.0's final database, applies ECO 1
-# (eco/eco1.mk) and signs off the ECO's layout (release 1.1), and make
-# signoff stays release 1.1's until release 1.2 has passed from a clean
-# checkout. make signoff_1_0 runs release 1.0's own configuration and
-# checks. The sign-off verdict decides; the own checks stand beside it.
+# (eco/eco1.mk) and signs off the ECO's layout (release 1.1); make
+# signoff_1_0 runs release 1.0's own configuration and checks. The
+# sign-off verdict decides; the own checks stand beside it.
 SIGNOFF       ?= signoff
 SIGNOFF_FLAGS ?= --record
 
 .PHONY: signoff signoff_1_2 signoff_1_1 signoff_1_0 signoff_eco1 final_checks
 
-signoff: signoff_1_1
+signoff: signoff_1_2
 
 # The own checks run whatever the sign-off verdict, and the target fails
 # if either fails. The stricter deck runs beside the sign-off (one thread).

@@ -7,11 +7,11 @@
 HANDOFF_THREADS = 2
 HANDOFF_SDC     = beam.sdc standalone.sdc shift.sdc functional.tcl environment.tcl
 
-# The layout that the views describe: release 1.1's (ECO 1) final database
-# and GDS by default; make handoff_1_2 and handoff_1_0 make them from
-# release 1.2's and 1.0's. The views go to a folder beside the database.
-HANDOFF_DB  ?= $(BUILD)/7_eco1.odb
-HANDOFF_GDS ?= $(BUILD)/7_eco1.gds
+# The layout that the views describe: release 1.2's final database and GDS
+# by default; make handoff_1_1 and handoff_1_0 make them from release 1.1's
+# (ECO 1) and 1.0's. The views go to a folder beside the database.
+HANDOFF_DB  ?= $(BUILD_1_2)/6_final.odb
+HANDOFF_GDS ?= $(BUILD_1_2)/6_final.gds
 HANDOFF      = $(patsubst %/,%,$(dir $(HANDOFF_DB)))/handoff
 
 export HANDOFF HANDOFF_THREADS HANDOFF_DB

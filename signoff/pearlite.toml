@@ -1,6 +1,6 @@
 # ----------------------------------------------------------------------
 # pearlite.toml    Sign-off configuration of the Pearlite-L0T chip,
-#                  release 1.2 (make signoff_1_2)
+#                  release 1.2 (make signoff)
 # ----------------------------------------------------------------------
 
 # Release 1.2 is built from release 1.1's netlist with its own clock tree
