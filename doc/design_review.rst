@@ -113,29 +113,28 @@ E1     serious    On release 1.0's layout a long   ECO 1 on release 1.0's final 
                   and quadrant 2's slew SRAM       joins the gate only on Metal4,   LVS in run r23.
                   A_ADDR[7] (188.0) are close      with the driver (metal-only).
                   (run r20).
-P1     minor      Release 1.2's gated registers    Gated leaf buffers beside the    Final check on run r29's
+P1     minor      Release 1.2's gated registers    Gated leaf buffers beside the    Final check on run r30's
                   gain a leaf stage; insertion     clone; the trunk's repeater      routed layout (both pads, both
                   3.465 ns of 3.5 and skew 0.471   spacing is the lever if the      modes): insertion 3.234 ns
                   ns at placement (run r26).       routed insertion reached 3.45    slow, 1.386 ns fast; skew
-                                                   ns (specification 6.5).          0.517 and 0.206 ns. Not yet
-                                                                                    from a clean checkout.
+                                                   ns (specification 6.5).          0.517 and 0.206 ns.
 P2     minor      The budget table of 6.5 no       Table of measured segments       Review of the specification;
                   longer describes the tree: the   added to 6.5 (margin 0.03 ns at  routed insertion as item P1.
                   trunk takes 1.89 ns of 0.9, and  placement).
                   the margin is 0.03 ns.
-P3     minor      The gate clones' enable checks   Text corrected in 6.6 (12 to 15  Sign-off slack of run r29,
+P3     minor      The gate clones' enable checks   Text corrected in 6.6 (12 to 15  Sign-off slack of run r30,
                   are the worst setup paths;       gate cells per pending-edge      beam, slow: +0.194 ns (a
                   pending-edge enables still       enable).                         pending-edge enable at a
                   drive 12 to 15 clones.                                            clone).
 P4     minor      The multiplexer's gating checks  None needed (root cells and      Sign-off gated-clock checks of
-                  could move with the tree.        root buffer unchanged; checks    run r29, every mode at slow
+                  could move with the tree.        root buffer unchanged; checks    run r30, every mode at slow
                                                    within 2 ps at placement, run    and fast: setup +1.851 ns,
                                                    r26).                            hold +0.458 ns at worst.
 P5     minor      Scan shift must reach every      Clones share GATE, SCE and CLK   make check_scan_shift on run
                   gated register through the       with the original; gated leaf    r26's repaired database and on
-                  clones and gated leaves.         buffers are plain buffers.       run r29's final database: 4
+                  clones and gated leaves.         buffers are plain buffers.       run r30's final database: 4
                                                                                     chains pass.
-P6     minor      Gated registers clocked later    Hold repair in the clock tree    Sign-off hold of run r29 at
+P6     minor      Gated registers clocked later    Hold repair in the clock tree    Sign-off hold of run r30 at
                   cost standalone and beam hold    stage (126 more hold cells at    fast: beam and standalone
                   at fast.                         placement, none on a setup-      +0.053 ns, shift +0.017 ns;
                                                    critical path).                  make check_sram_hold +0.053
@@ -150,7 +149,7 @@ P8     minor      The cluster text of 6.6          Measured distribution given i
                   count.
 P9     minor      Clock-pin slew and fanout of     None needed (88.1 ps worst at    Sign-off clocks (30 of 30) and
                   the new tree.                    typical at placement, fanout at  electrical (28 of 28) items of
-                                                   most 8).                         run r29 pass.
+                                                   most 8).                         run r30 pass.
 =====  =========  ===============================  ===============================  ==============================
 
 Item E1 is not a finding of the plan reviews: the project's own stricter
@@ -164,5 +163,6 @@ worked a case through the plan: skew and insertion, the multiplexer's
 gating checks, scan shift, hold at fast, the gate clones' enable timing,
 and the specification's text. The plan held in every case; the findings
 corrected the specification and name the thin margins. Their covers name
-run r29, release 1.2's routed layout, which is not yet a whole run from a
-clean checkout, so release 1.2 and these covers stay open until one is.
+run r30, make signoff from a clean checkout of commit d79a780 (release
+1.2), whose databases equal those of run r29, on which the figures were
+first read.

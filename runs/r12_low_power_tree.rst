@@ -1,9 +1,9 @@
 .. ======================================================================
-.. r12_low_power_tree.rst    Runs r26 to r30: release 1.2, power recovery
+.. r12_low_power_tree.rst    Runs r26 to r29: release 1.2, power recovery
 .. ======================================================================
 
 ==================================================
-Runs r26 to r30: release 1.2, power recovery
+Runs r26 to r29: release 1.2, power recovery
 ==================================================
 
 1 The cause
@@ -284,3 +284,6 @@ Its figures against release 1.1's (run r23): cell area 1,538,740 um2
 same 54,616 logic cells. The kit's DRC on run r29's GDS
 (``--only drc``) started at 07:52 and had not ended when these records
 were written; DRC of release 1.2 is open.
+
+The whole run from a clean checkout, with the kit's DRC on the same GDS,
+followed as runs r30 and r31 (r13_release_1_2.rst).

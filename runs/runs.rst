@@ -43,6 +43,8 @@ r26   9b1a7da  clock tree        0.313    0.000     0.210    --        --     2,
 r27   0a5a0b5  route stage       -0.816   --        0.157    0         0      --          r12_low_power_tree.rst
 r28   d0f2164  route, stopped    --       --        --       0         0      --          r12_low_power_tree.rst
 r29   7074983  sign-off, part    0.194    0.000     0.157    0         0      2,322,578   r12_low_power_tree.rst
+r30   d79a780  whole run         0.194    0.000     0.157    0         0      2,322,578   r13_release_1_2.rst
+r31   d79a780  release run       0.194    0.000     0.157    --        0      2,322,578   r13_release_1_2.rst
 ====  =======  ================  =======  ========  =======  ========  =====  ==========  =========================
 
 From r10 on, slacks are sign-off's, with extracted parasitics; its DRC
@@ -65,7 +67,10 @@ release 1.2's route stage on run r26's repaired database, outside make
 (slacks after its ECO, from its own timing sessions). Run r28 is ``make
 signoff`` from a clean checkout of d0f2164, stopped in the route stage's
 ECO, and run r29 the route stage and the stages after it again at 7074983
-in run r28's build folder, with every sign-off check but DRC. For runs r21
+in run r28's build folder, with every sign-off check but DRC. Run r30 is
+``make signoff`` from a clean checkout of d79a780, the first at which it
+builds and signs off release 1.2 (its databases equal run r29's), and run
+r31 the sign-off with the release bars on run r30's database. For runs r21
 to r24 the overflow column is empty because ECO 1 runs no router, and the
 DRC column is the sign-off's router_violations figure. Runs r14 and r16
 are timed in the route stage's own session for each mode and corner, which
