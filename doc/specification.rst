@@ -409,7 +409,9 @@ Release 1.1's latest path came to 3.19 ns at the same stage, and its routed
 insertion (3.132 ns with derate, run r23) lay 0.22 ns under the estimate.
 If the routed insertion of release 1.2 came out at 3.45 ns or more, the
 lever would be the trunk's repeater spacing, which moves every sink alike
-and leaves the skew and the clock gates' enable checks as they are.
+and leaves the skew and the clock gates' enable checks as they are. It
+came out at 3.234 ns, with skew 0.517 ns (final check of run r30, release
+1.2), so the trunk was left as it is.
 
 The clock pads take the south-edge slots nearest the elbow of the L to keep
 the first segment short. The rx_clk tree serves only the link receiver and
@@ -818,6 +820,10 @@ SRAMs           8.1 mW       8.1 mW
 Pads            12.4 mW      12.4 mW
 Total           92.2 mW      79.3 mW
 ==============  ===========  ===========
+
+The sign-off power check of release 1.2's routed layout gave 78.98 mW,
+with the clock network at 28.74 mW (run r30, make signoff from a clean
+checkout).
 
 The registers' share is set by the 4,590 free-running registers of clk_core
 (22.0 mW). The breakdown lists 102 register banks on free-running clocks
