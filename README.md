@@ -50,7 +50,9 @@ of run r29's records hold for it. Records:
 [runs/r12_low_power_tree.rst](runs/r12_low_power_tree.rst) (runs r26 to
 r29), [runs/r12_power_breakdown.rst](runs/r12_power_breakdown.rst) (after)
 and [runs/r12_worst_paths.rst](runs/r12_worst_paths.rst). Release 1.1's
-netlist is unchanged, so the RTL freeze holds from commit 4b523a9.
+netlist is unchanged, so the RTL freeze holds from commit 4b523a9. Later
+commits change only the documents and run records, and commit
+runs/signoff.csv and doc/images/layout.png as run r30 wrote them.
 
 **Release 1.1** is made from commit 7bdb0b8 (runs r23 and r24, record
 [runs/r10_eco1.rst](runs/r10_eco1.rst)). It is release 1.0 with one
@@ -181,8 +183,9 @@ stricter antenna deck finds no gate over 200 on release 1.2's GDS without
 a drawn change. The landing checks (`make test`) pass on clean clones of
 0813bdd (13 of 13 steps, 1,168 s), 7375bf3 (13 of 13, 1,537 s), d0f2164
 (13 of 13, 1,469 s), e05e5b0 (13 of 13, 1,798 s on a loaded machine) and
-d79a780 (13 of 13, 1,502 s, beside run r30); the later commits change
-only the README, the documents and the run records.
+d79a780 (13 of 13, 1,502 s, beside run r30) and 039025d (13 of 13,
+1,419 s); the later commits change only the README and the
+specification's text.
 
 Open:
 
