@@ -145,7 +145,12 @@ Plusargs           Mode                         Checks
                                                 slowed to 143 ns (section
                                                 10); a write and a read in
                                                 the first SPI transaction
-                                                100 ns after rst_n rises
+                                                100 ns after rst_n rises;
+                                                LINK_LOST across a counter
+                                                clear, a link reset and a
+                                                pipeline reset after words
+                                                lost while clk_core stood
+                                                still (section 9)
 +test=registers    standalone                   reset values, field widths,
                                                 read-only and unlisted
                                                 addresses, a cut transaction,
@@ -291,6 +296,25 @@ runs from it. It then sends 44 words in consecutive rx_clk cycles. The link
 FIFO keeps 16 of them and the others are lost. After the switch to clk_local,
 LINK_WORDS must lie between 16 and 18, LINK_LOST between 26 and 28, and the
 two must add up to 44.
+
+Three more episodes of the run lose thousands of words in the same way,
+switch to clk_local 100 ns after the last word and then request one soft
+reset, with the counters read 80 us later. They are given in the next
+table.
+
+=======  ===========  ================  ==========================================
+Episode  Words sent   Soft reset        Counts read
+=======  ===========  ================  ==========================================
+6        4,400        counter clear     LINK_LOST 0 and LINK_WORDS 0
+7        5,800        link reset        LINK_LOST 5,782 to 5,784, LINK_WORDS 16 to
+                                        18, adding up to 5,800
+8        3,300        pipeline reset    LINK_LOST 3,282 to 3,284, LINK_WORDS 16 to
+                                        18, adding up to 3,300
+=======  ===========  ================  ==========================================
+
+Each soft reset starts 0, 250 or 500 ns after the earliest SPI slot that
+the write of CLOCK_SELECT leaves free, and so acts about 3.5 us after
+clk_core has restarted.
 
 10 Switch from a slow clk_beam
 ==============================

@@ -19,6 +19,7 @@ module clock_unit (
 
     output logic rx_tree_clk,
     output logic rx_rst_n,
+    output logic rx_count_rst_n,
 
     output logic spi_tree_clk,
 
@@ -79,6 +80,15 @@ module clock_unit (
         .rst_n      (rx_reset_request_n),
         .scan_mode  (scan_mode),
         .sync_rst_n (rx_rst_n)
+    );
+
+    // The lost word count takes the chip reset alone, so that it stays a
+    // continuous Gray count across link resets.
+    reset_synchronizer u_rx_count_reset_sync (
+        .clk        (rx_tree_clk),
+        .rst_n      (rst_n),
+        .scan_mode  (scan_mode),
+        .sync_rst_n (rx_count_rst_n)
     );
 
     // ==================================================================

@@ -9,6 +9,7 @@ module link_receiver (
 
     input  logic        rx_clk,
     input  logic        rx_rst_n,
+    input  logic        rx_count_rst_n,
     input  logic        rx_valid,
     input  logic [23:0] rx_data,
 
@@ -16,7 +17,7 @@ module link_receiver (
     output logic        word_valid,
     output logic [23:0] word_data,
     output logic        word_event,
-    output logic        lost_event
+    output logic [15:0] lost_count
 );
 
     logic        input_valid;
@@ -34,6 +35,7 @@ module link_receiver (
     logic [LOST_WIDTH-1:0] lost_gray_synced;
     logic [LOST_WIDTH-1:0] lost_synced_binary;
     logic [LOST_WIDTH-1:0] lost_reported;
+    logic [2:0]            accept_history;
 
     // ==================================================================
     // Receive side
@@ -50,11 +52,13 @@ module link_receiver (
         end
     end
 
-    // Lost word count
+    // Lost word count. Only the chip reset clears it, so that it runs on in
+    // Gray code through a link reset (the receive side loses nothing while
+    // it is held in that reset).
     assign lost_binary_next = lost_binary + 1'b1;
 
-    always_ff @(posedge rx_clk or negedge rx_rst_n) begin
-        if (!rx_rst_n) begin
+    always_ff @(posedge rx_clk or negedge rx_count_rst_n) begin
+        if (!rx_count_rst_n) begin
             lost_binary <= '0;
             lost_gray   <= '0;
         end else if (input_valid && fifo_full) begin
@@ -113,21 +117,26 @@ module link_receiver (
         end
     end
 
-    // The count can move by two between core samples, so the report
-    // catches up one pulse per cycle. Losses while the core does not
-    // accept words are absorbed without a pulse.
+    // Each cycle passes every loss that the synchronized count shows beyond
+    // those already passed, so a count that ran ahead while clk_core stood
+    // still is passed in one cycle. A loss reaches this register two or
+    // three cycles after it took place on the receive side, so it is passed
+    // when the core accepted words two or three cycles before: a loss from
+    // before a pipeline reset is counted, and one from inside the reset or
+    // its initialization pass is not.
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            lost_reported <= '0;
-            lost_event    <= 1'b0;
-        end else if (clear || !accept_enable) begin
-            lost_reported <= lost_synced_binary;
-            lost_event    <= 1'b0;
-        end else if (lost_reported != lost_synced_binary) begin
-            lost_reported <= lost_reported + 1'b1;
-            lost_event    <= 1'b1;
+            accept_history <= '0;
+            lost_reported  <= '0;
+            lost_count     <= '0;
         end else begin
-            lost_event    <= 1'b0;
+            accept_history <= {accept_history[1:0], accept_enable};
+            lost_reported  <= lost_synced_binary;
+            if (accept_history[2] || accept_history[1]) begin
+                lost_count <= lost_synced_binary - lost_reported;
+            end else begin
+                lost_count <= '0;
+            end
         end
     end
 

@@ -36,6 +36,7 @@ module pearlite_core (
     logic             beam_active;
     logic             rx_tree_clk;
     logic             rx_rst_n;
+    logic             rx_count_rst_n;
     logic             spi_tree_clk;
     logic             tx_tree_clk;
     logic             clock_select;
@@ -65,7 +66,7 @@ module pearlite_core (
     logic             word_valid;
     logic [23:0]      word_data;
     logic             word_event;
-    logic             lost_event;
+    logic [15:0]      lost_count;
 
     // Steered edges
     logic [3:0]       edge_valid;
@@ -109,22 +110,23 @@ module pearlite_core (
     // ==================================================================
 
     clock_unit u_clock_unit (
-        .clk_beam     (clk_beam),
-        .clk_local    (clk_local),
-        .rx_clk       (rx_clk),
-        .spi_sck      (spi_sck),
-        .rst_n        (rst_n),
-        .scan_mode    (scan_mode),
-        .clock_select (clock_select),
-        .link_reset   (link_reset),
-        .clk_core     (clk_core),
-        .core_rst_n   (core_rst_n),
-        .beam_active  (beam_active),
-        .rx_tree_clk  (rx_tree_clk),
-        .rx_rst_n     (rx_rst_n),
-        .spi_tree_clk (spi_tree_clk),
-        .tx_tree_clk  (tx_tree_clk),
-        .tx_clk       (tx_clk)
+        .clk_beam       (clk_beam),
+        .clk_local      (clk_local),
+        .rx_clk         (rx_clk),
+        .spi_sck        (spi_sck),
+        .rst_n          (rst_n),
+        .scan_mode      (scan_mode),
+        .clock_select   (clock_select),
+        .link_reset     (link_reset),
+        .clk_core       (clk_core),
+        .core_rst_n     (core_rst_n),
+        .beam_active    (beam_active),
+        .rx_tree_clk    (rx_tree_clk),
+        .rx_rst_n       (rx_rst_n),
+        .rx_count_rst_n (rx_count_rst_n),
+        .spi_tree_clk   (spi_tree_clk),
+        .tx_tree_clk    (tx_tree_clk),
+        .tx_clk         (tx_clk)
     );
 
     spi_slave u_spi (
@@ -167,7 +169,7 @@ module pearlite_core (
         .link_reset             (link_reset),
         .clear                  (clear),
         .word_event             (word_event),
-        .lost_event             (lost_event),
+        .lost_count             (lost_count),
         .primitive_event        (primitive_valid),
         .realign_event          (realign_event),
         .hit_event              (hit_event),
@@ -190,18 +192,19 @@ module pearlite_core (
 
     // The link reset also clears the read side of the link FIFO
     link_receiver u_link (
-        .clk           (clk_core),
-        .rst_n         (core_rst_n),
-        .clear         (link_reset),
-        .rx_clk        (rx_tree_clk),
-        .rx_rst_n      (rx_rst_n),
-        .rx_valid      (rx_valid),
-        .rx_data       (rx_data),
-        .accept_enable (accept_enable),
-        .word_valid    (word_valid),
-        .word_data     (word_data),
-        .word_event    (word_event),
-        .lost_event    (lost_event)
+        .clk            (clk_core),
+        .rst_n          (core_rst_n),
+        .clear          (link_reset),
+        .rx_clk         (rx_tree_clk),
+        .rx_rst_n       (rx_rst_n),
+        .rx_count_rst_n (rx_count_rst_n),
+        .rx_valid       (rx_valid),
+        .rx_data        (rx_data),
+        .accept_enable  (accept_enable),
+        .word_valid     (word_valid),
+        .word_data      (word_data),
+        .word_event     (word_event),
+        .lost_count     (lost_count)
     );
 
     edge_steer u_steer (

@@ -30,7 +30,7 @@ module register_file (
     output logic             clear,
 
     input  logic             word_event,
-    input  logic             lost_event,
+    input  logic [15:0]      lost_count,
     input  logic             primitive_event,
     input  logic             realign_event,
     input  logic [3:0]       hit_event,
@@ -87,6 +87,7 @@ module register_file (
     logic                         counter_clear;
 
     logic [LINK_COUNTERS-1:0]     link_events;
+    logic [15:0]                  link_lost_count;
     logic [QUADRANT_COUNTERS-1:0] quadrant_events [4];
     logic [15:0]                  link_counter [LINK_COUNTERS];
     logic [15:0]                  quadrant_counter [4][QUADRANT_COUNTERS];
@@ -194,15 +195,18 @@ module register_file (
     // Event counters
     // ==================================================================
 
-    // Events take one transport register, because they come from every tile
+    // Events take one transport register, because they come from every tile.
+    // The lost word report brings the number of losses seen in one cycle.
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            link_events <= '0;
+            link_events     <= '0;
+            link_lost_count <= '0;
             for (int q = 0; q < 4; q++) begin
                 quadrant_events[q] <= '0;
             end
         end else begin
-            link_events <= {realign_event, primitive_event, lost_event, word_event};
+            link_events     <= {realign_event, primitive_event, lost_count != 16'd0, word_event};
+            link_lost_count <= lost_count;
             for (int q = 0; q < 4; q++) begin
                 quadrant_events[q] <= {hit_overflow_event[q], late_event[q], crossing_event[q],
                                        timeout_event[q], orphan_event[q], hit_event[q]};
@@ -224,6 +228,8 @@ module register_file (
             for (int index = 0; index < LINK_COUNTERS; index++) begin
                 if (counter_clear) begin
                     link_counter[index] <= 16'd0;
+                end else if (link_events[index] && (index == 1)) begin
+                    link_counter[index] <= link_counter[index] + link_lost_count;
                 end else if (link_events[index]) begin
                     link_counter[index] <= link_counter[index] + 16'd1;
                 end

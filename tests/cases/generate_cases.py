@@ -835,6 +835,15 @@ def case_clockstop():
     case.read(MULTIPLICITY_THRESHOLD, 0x08)
     case.reset()
     case.read(STATUS, 0x2, mask=0x3)
+
+    # words lost while clk_core stands still, then a counter clear, a link reset or a pipeline reset
+    for number, (bits, words, offset) in enumerate(LOST_EPISODES, start=6):
+        case.phase(number)
+        case.command(case.cursor, BEAM_CLOCK, a=1)
+        case.wait(500)
+        case.write(CLOCK_SELECT, 1)
+        case.read(STATUS, 1, mask=0x1)
+        lost_episode(case, bits, words, offset)
     set_watchdog(case)
     return case
 
@@ -858,6 +867,51 @@ def slow_switch(case):
     case.command(case.cursor, BEAM_PERIOD, a=0, b=0)
     case.wait(500)
     case.check_registers()
+
+
+# ----------------------------------------------------------------------
+# Lost word count across soft resets
+# ----------------------------------------------------------------------
+
+# Each episode of the clockstop run stops clk_beam, floods one channel for 33 to 58 us,
+# switches to clk_local and then requests one soft reset in the next SPI slot, 0 to 500 ns after
+# the least cs_n high time. LINK_LOST must hold only the losses after a counter clear, and all
+# of them after a link or pipeline reset.
+LOST_CHANNEL  = channel_number(1, 1, 9)
+LOST_EPISODES = [(COUNTER_CLEAR,  4400,   0.0),
+                 (LINK_RESET,     5800, 250.0),
+                 (PIPELINE_RESET, 3300, 500.0)]
+LOST_SETTLE   = 80000.0
+
+
+def lost_episode(case, bits, words, offset):
+    case.write(SOFT_RESET, COUNTER_CLEAR)
+    stop = case.cursor
+    case.command(stop, BEAM_CLOCK, a=0)
+    case.command(stop + 200, TX_ACTIVITY, flags=1, a=0, b=500, c=0)
+
+    # flood while clk_core stands still
+    first = rx_cycle_after(stop + 300)
+    for index in range(words):
+        case.send(first + index, link_word(LOST_CHANNEL, 1, case.lsb(rx_time(first + index))), certain=False)
+    last = rx_time(first + words - 1)
+
+    # switch 100 ns after the last word, then the soft reset
+    select_start = last + 100.0 - SPI_WRITE_END
+    case.write(CLOCK_SELECT, 0, start=select_start)
+    case.command(select_start + SPI_WRITE_END + 300, TX_ACTIVITY, a=40, b=1000)
+    request = case.write(SOFT_RESET, bits, start=select_start + SPI_SLOT + offset)
+    case.wait_until(request + LOST_SETTLE)
+    case.read(STATUS, 0, mask=0x1)
+
+    # counts of this episode
+    if bits & COUNTER_CLEAR:
+        case.read(COUNTER_ADDRESSES["link_lost"], 0)
+        case.read(COUNTER_ADDRESSES["link_words"], 0)
+    else:
+        case.read(COUNTER_ADDRESSES["link_lost"], (words - LINK_FIFO_WORDS - 2, words - LINK_FIFO_WORDS), store=2)
+        case.read(COUNTER_ADDRESSES["link_words"], (LINK_FIFO_WORDS, LINK_FIFO_WORDS + 2), store=3)
+        case.command(case.cursor, READ_SUM, a=2, b=3, c=words)
 
 
 def case_registers():
