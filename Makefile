@@ -63,46 +63,46 @@ $(KEYS)/%.key: FORCE
 include flow/synth.mk
 include flow/physical.mk
 include flow/handoff.mk
-include eco/eco1.mk
 
 # ----------------------------------------------------------------------
-# Release 1.2
+# Release 1.3
 # ----------------------------------------------------------------------
 
-# Release 1.2 is built in a folder of its own from release 1.1's netlist,
-# with the low-power clock tree and the stricter SRAM antenna models of
-# flow/lowpower. Each target here runs the stage rules above in that
-# folder. CTS_DB is named, because this make exports its own. make power_estimate reports the workload power of any stage
-# (ESTIMATE_DB) with the activity of an earlier sign-off run.
-BUILD_1_2 ?= build/pearlite-1.2
-LOWPOWER   = BUILD=$(BUILD_1_2) SYNTH_NETLIST=$(BUILD)/1_synth.v CTS_DB=$(BUILD_1_2)/4_3_repair.odb \
+# Release 1.3 is built in a folder of its own from the netlist in
+# $(BUILD), with the low-power clock tree and the stricter SRAM antenna
+# models of flow/lowpower. Each target here runs the stage rules above in
+# that folder. CTS_DB is named, because this make exports its own. make
+# power_estimate reports the workload power of any stage (ESTIMATE_DB)
+# with the activity of an earlier sign-off run.
+BUILD_1_3 ?= build/pearlite-1.3
+LOWPOWER   = BUILD=$(BUILD_1_3) SYNTH_NETLIST=$(BUILD)/1_synth.v CTS_DB=$(BUILD_1_3)/4_3_repair.odb \
              CTS_SCRIPTS="flow/lowpower/cts.tcl flow/lowpower/clock_trunk.tcl" \
              ROUTE_SCRIPTS="flow/lowpower/route.tcl flow/lowpower/sram_antenna.tcl flow/grt_repair.tcl \
                             flow/lowpower/route_eco.tcl flow/eco_timing.tcl flow/extract.tcl" \
              ROUTE_REPAIR_TCL=$(CURDIR)/flow/lowpower/route_eco.tcl
 
-.PHONY: cts_1_2 route_1_2 gds_1_2 final_checks_1_2 antenna_strict_1_2 power_estimate
+.PHONY: cts_1_3 route_1_3 gds_1_3 final_checks_1_3 antenna_strict_1_3 power_estimate
 
-cts_1_2 route_1_2 gds_1_2: $(BUILD)/1_synth.v
-	$(MAKE) $(LOWPOWER) $(patsubst %_1_2,%,$@)
+cts_1_3 route_1_3 gds_1_3: $(BUILD)/1_synth.v
+	$(MAKE) $(LOWPOWER) $(patsubst %_1_3,%,$@)
 
-final_checks_1_2 antenna_strict_1_2: gds_1_2
-	$(MAKE) $(LOWPOWER) $(patsubst antenna_strict,check_antenna_strict,$(patsubst %_1_2,%,$@))
+final_checks_1_3 antenna_strict_1_3: gds_1_3
+	$(MAKE) $(LOWPOWER) $(patsubst antenna_strict,check_antenna_strict,$(patsubst %_1_3,%,$@))
 
-ESTIMATE_DB       ?= $(BUILD_1_2)/4_3_repair.odb
-ESTIMATE_ACTIVITY ?= build/signoff/pearlite-eco1/activity/activity.tcl
+ESTIMATE_DB       ?= $(BUILD_1_3)/4_3_repair.odb
+ESTIMATE_ACTIVITY ?= build/signoff/pearlite/activity/activity.tcl
 
 power_estimate:
 	POWER_DB=$(ESTIMATE_DB) POWER_ACTIVITY=$(ESTIMATE_ACTIVITY) \
 		$(OPENROAD) -no_init -no_splash -threads 2 -exit scripts/power_estimate.tcl
 
 # Sign-off power of a run by group, unit and clock-tree stage, from its
-# power files and final database (release 1.1's by default). With
+# power files and final database (release 1.3's by default). With
 # BREAKDOWN_FLAGS="--summary FILE" it keeps a summary that a later run
 # compares with (--compare FILE).
-BREAKDOWN_RUN      ?= r23
-BREAKDOWN_SIGNOFF  ?= build/signoff/pearlite-eco1
-BREAKDOWN_DB       ?= $(BUILD)/7_eco1
+BREAKDOWN_RUN      ?= r32
+BREAKDOWN_SIGNOFF  ?= build/signoff/pearlite
+BREAKDOWN_DB       ?= $(BUILD_1_3)/6_final
 BREAKDOWN_OUT      ?= $(BUILD)/reports/power_breakdown.rst
 BREAKDOWN_FLAGS    ?=
 
@@ -119,47 +119,41 @@ power_breakdown:
 # Sign-off
 # ----------------------------------------------------------------------
 
-# make signoff builds release 1.2 in its own folder and runs its
+# make signoff builds release 1.3 in its own folder and runs its
 # configuration (signoff/pearlite.toml), the project's own checks on its
-# final database and the stricter antenna deck on its GDS. make
-# signoff_1_1 rebuilds release 1.0's final database, applies ECO 1
-# (eco/eco1.mk) and signs off the ECO's layout (release 1.1); make
-# signoff_1_0 runs release 1.0's own configuration and checks. The
-# sign-off verdict decides; the own checks stand beside it.
+# final database and the stricter antenna deck on its GDS. The sign-off
+# verdict decides, and the own checks stand beside it. Releases 1.0 to 1.2
+# are made and signed off by make signoff at the commits that the README
+# names (ECO 1 and its configuration stay in eco/ and signoff/).
 SIGNOFF       ?= signoff
 SIGNOFF_FLAGS ?= --record
 
-.PHONY: signoff signoff_1_2 signoff_1_1 signoff_1_0 signoff_eco1 final_checks
+.PHONY: signoff signoff_1_3 final_checks check_floorplan_final check_floorplan_final_cases
 
-signoff: signoff_1_2
+signoff: signoff_1_3
 
 # The own checks run whatever the sign-off verdict, and the target fails
 # if either fails. The stricter deck runs beside the sign-off (one thread).
-signoff_1_2: gds_1_2
+signoff_1_3: gds_1_3
 	status=0; \
-	$(MAKE) antenna_strict_1_2 > $(BUILD_1_2)/antenna_strict.log 2>&1 & strict=$$!; \
+	$(MAKE) antenna_strict_1_3 > $(BUILD_1_3)/antenna_strict.log 2>&1 & strict=$$!; \
 	$(SIGNOFF) run signoff/pearlite.toml $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) final_checks_1_2 || status=1; \
+	$(MAKE) final_checks_1_3 || status=1; \
 	wait $$strict || status=1; \
-	cat $(BUILD_1_2)/antenna_strict.log; \
+	cat $(BUILD_1_3)/antenna_strict.log; \
 	exit $$status
 
-signoff_1_1: signoff_eco1
-
-signoff_1_0: $(BUILD)/6_final.gds
-	status=0; \
-	$(SIGNOFF) run signoff/pearlite-1.0.toml $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) final_checks || status=1; \
-	exit $$status
-
-# The project's checks on a final layout: release 1.0's by default, with
-# the route stage's parasitics; FINAL_DB and FINAL_SPEF (a folder holding
-# slow.spef and fast.spef) name another.
+# The project's checks on a final layout, with the route stage's
+# parasitics: those of $(BUILD) by default (make final_checks_1_3 runs them
+# on release 1.3). FINAL_DB and FINAL_SPEF (a folder holding slow.spef and
+# fast.spef) name another. The starting utilization is judged on the
+# placed database, and every other floorplan target on the final one.
 FINAL_DB   ?= $(BUILD)/6_final.odb
 FINAL_SPEF ?= $(abspath $(BUILD))/eco
 
 final_checks: $(FINAL_DB) $(if $(filter $(abspath $(BUILD))/eco,$(FINAL_SPEF)),$(BUILD)/5_3_eco.odb,$(FINAL_SPEF)/slow.spef)
 	$(MAKE) check_floorplan
+	$(MAKE) check_floorplan_final FLOORPLAN_DB=$(FINAL_DB)
 	$(PYTHON_ODB) scripts/check_tm2_spacing.py $(FINAL_DB)
 	$(MAKE) check_signal_layers LAYER_DB=$(FINAL_DB) LAYER_FLAGS=--routed
 	$(MAKE) check_clocks CLOCK_DB=$(FINAL_DB) CLOCK_SPEF_DIR=$(FINAL_SPEF)
@@ -167,3 +161,24 @@ final_checks: $(FINAL_DB) $(if $(filter $(abspath $(BUILD))/eco,$(FINAL_SPEF)),$
 	$(MAKE) check_sram_hold SRAM_DB=$(FINAL_DB) SRAM_SPEF=$(FINAL_SPEF)/fast.spef
 	$(MAKE) report_macro_inputs MACRO_DB=$(FINAL_DB) MACRO_SPEF=$(FINAL_SPEF)/slow.spef
 	$(MAKE) check_reset_x
+
+# Floorplan and scan targets of a layout after scan stitching: the pads,
+# SRAMs, halos and notch as on the placed database, and plain flip-flops
+# only where flow/scan_kept_out.txt names them. CI runs it on the stitched
+# database.
+FLOORPLAN_DB ?= $(BUILD)/6_final.odb
+KEPT_OUT      = flow/scan_kept_out.txt
+
+check_floorplan_final: $(FLOORPLAN_DB) $(BUILD)/3_place.odb
+	$(PYTHON_ODB) scripts/check_floorplan.py --pin-order flow/pin_order.txt --final --kept-out $(KEPT_OUT) \
+		--placed $(BUILD)/3_place.odb $(FLOORPLAN_DB)
+
+# The same check with one name left out of the list must fail on it.
+check_floorplan_final_cases: $(BUILD)/4_1_scan.odb $(BUILD)/3_place.odb
+	mkdir -p $(CASES)
+	name=$$(grep -v '^#' $(KEPT_OUT) | head -n 1) && test -n "$$name" && \
+	grep -v -x -F "$$name" $(KEPT_OUT) > $(CASES)/kept_out_missing.txt && \
+	if $(PYTHON_ODB) scripts/check_floorplan.py --pin-order flow/pin_order.txt --final \
+		--kept-out $(CASES)/kept_out_missing.txt --placed $(BUILD)/3_place.odb $(BUILD)/4_1_scan.odb \
+		> $(CASES)/kept_out_missing.log 2>&1; then exit 1; fi && \
+	grep -F "FAIL  scan flops" $(CASES)/kept_out_missing.log | grep -F "$$name"

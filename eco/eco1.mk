@@ -2,7 +2,9 @@
 # eco1.mk    ECO 1 on release 1.0's final database, and its sign-off
 # ======================================================================
 #
-# Release 1.0's stages stay as they are and still build 6_final.odb. ECO 1
+# Included by the Makefile of commit 7bdb0b8 (release 1.1), where release
+# 1.0's stages still build its 6_final.odb. Later layouts are new runs that
+# do not need the ECO, and the Makefile no longer includes this file. ECO 1
 # starts from that database in a session of its own and writes its own
 # views (7_eco1.odb, .def, .v and .gds); it never writes a stage's output.
 

@@ -2,16 +2,15 @@
 # handoff.mk    Hand-off views of the final database
 # ======================================================================
 
-.PHONY: handoff handoff_1_2 handoff_1_1 handoff_1_0 handoff_cases handoff_notch handoff_pin_table
+.PHONY: handoff handoff_1_3 handoff_cases handoff_notch handoff_pin_table
 
 HANDOFF_THREADS = 2
 HANDOFF_SDC     = beam.sdc standalone.sdc shift.sdc functional.tcl environment.tcl
 
-# The layout that the views describe: release 1.2's final database and GDS
-# by default; make handoff_1_1 and handoff_1_0 make them from release 1.1's
-# (ECO 1) and 1.0's. The views go to a folder beside the database.
-HANDOFF_DB  ?= $(BUILD_1_2)/6_final.odb
-HANDOFF_GDS ?= $(BUILD_1_2)/6_final.gds
+# The layout that the views describe: release 1.3's final database and GDS
+# by default. The views go to a folder beside the database.
+HANDOFF_DB  ?= $(BUILD_1_3)/6_final.odb
+HANDOFF_GDS ?= $(BUILD_1_3)/6_final.gds
 HANDOFF      = $(patsubst %/,%,$(dir $(HANDOFF_DB)))/handoff
 
 export HANDOFF HANDOFF_THREADS HANDOFF_DB
@@ -28,7 +27,7 @@ handoff_session = $(OPENROAD) -no_init -no_splash -threads $(HANDOFF_THREADS) -e
 # describes.
 handoff:
 	@for file in $(HANDOFF_DB) $(HANDOFF_GDS); do \
-		test -s $$file || { echo "FAIL  $$file missing or empty (make gds_1_2, gds or eco1_gds builds it)"; exit 1; }; \
+		test -s $$file || { echo "FAIL  $$file missing or empty (make gds_1_3 or gds builds it)"; exit 1; }; \
 	done
 	mkdir -p $(HANDOFF)/netlist $(HANDOFF)/liberty $(HANDOFF)/sdc $(HANDOFF)/logs
 	cp $(HANDOFF_GDS) $(HANDOFF)/pearlite.gds
@@ -52,14 +51,8 @@ handoff:
 	echo "Hand-off views in $(abspath $(HANDOFF))"; \
 	exit $$status
 
-handoff_1_2:
-	$(MAKE) handoff HANDOFF_DB=$(BUILD_1_2)/6_final.odb HANDOFF_GDS=$(BUILD_1_2)/6_final.gds
-
-handoff_1_1:
-	$(MAKE) handoff HANDOFF_DB=$(BUILD)/7_eco1.odb HANDOFF_GDS=$(BUILD)/7_eco1.gds
-
-handoff_1_0:
-	$(MAKE) handoff HANDOFF_DB=$(BUILD)/6_final.odb HANDOFF_GDS=$(BUILD)/6_final.gds
+handoff_1_3:
+	$(MAKE) handoff HANDOFF_DB=$(BUILD_1_3)/6_final.odb HANDOFF_GDS=$(BUILD_1_3)/6_final.gds
 
 # ----------------------------------------------------------------------
 # Readback on bad views

@@ -1,8 +1,10 @@
 # ======================================================================
-# check_floorplan.py    Floorplan and scan targets on a placed database
+# check_floorplan.py    Floorplan and scan targets of a layout
 # ======================================================================
 #
 # Run as: openroad -python scripts/check_floorplan.py --pin-order FILE DATABASE.odb
+#         openroad -python scripts/check_floorplan.py --pin-order FILE --final \
+#             --kept-out FILE --placed PLACED.odb DATABASE.odb
 
 import argparse
 import os
@@ -77,11 +79,38 @@ def pad_slot(inst, die, dbu):
     return side, (along / dbu - SLOT_START_UM) / SLOT_UM
 
 
+def read_names(path):
+    with open(path) as names:
+        return {line.strip() for line in names if line.strip() and not line.startswith("#")}
+
+
+def wire_in_notch(net, notch):
+    """A routed net's own shapes, since its bounding box can span the notch."""
+    wire = net.getWire()
+    if wire is None or not overlaps(box(wire.getBBox()), notch):
+        return False
+    shapes = odb.dbWireShapeItr()
+    shapes.begin(wire)
+    while True:
+        shape = odb.dbShape()
+        if not shapes.next(shape):
+            return False
+        if overlaps(box(shape), notch):
+            return True
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--pin-order", required=True)
+    parser.add_argument("--final", action="store_true",
+                        help="a layout after scan stitching: utilization is reported, not judged")
+    parser.add_argument("--kept-out", help="registers that stay plain flops (with --final)")
+    parser.add_argument("--placed", help="placed database whose SRAMs and pads the layout keeps (with --final)")
     parser.add_argument("database")
     args = parser.parse_args()
+    if args.final and not (args.kept_out and args.placed):
+        print("FAIL  --final needs --kept-out and --placed")
+        return 1
 
     report = Report()
     db = odb.dbDatabase.create()
@@ -107,15 +136,27 @@ def main():
     cell_area = sum(inst.getMaster().getWidth() * inst.getMaster().getHeight() for inst in cells)
     macro_area = sum(inst.getMaster().getWidth() * inst.getMaster().getHeight() for inst in macros)
     utilization = (cell_area + macro_area) / dbu ** 2 / l_area
-    report.check("utilization", abs(utilization - UTILIZATION) <= UTILIZATION_TOLERANCE,
-                 f"{100 * utilization:.1f}% of the {l_area / 1e6:.3f} mm2 L "
-                 f"(cells {cell_area / dbu ** 2 / 1e6:.3f} mm2, macros {macro_area / dbu ** 2 / 1e6:.3f} mm2)")
+    detail = (f"{100 * utilization:.1f}% of the {l_area / 1e6:.3f} mm2 L "
+              f"(cells {cell_area / dbu ** 2 / 1e6:.3f} mm2, macros {macro_area / dbu ** 2 / 1e6:.3f} mm2)")
+    if args.final:
+        print(f"INFO  {'utilization':<22} {detail}; the starting utilization is judged on the placed database")
+    else:
+        report.check("utilization", abs(utilization - UTILIZATION) <= UTILIZATION_TOLERANCE, detail)
 
     # Scan flops
     plain = [inst.getName() for inst in cells if re.match(r"sg13g2_df", inst.getMaster().getName())]
     scan = sum(1 for inst in cells if re.match(r"sg13g2_sdf", inst.getMaster().getName()))
-    report.check("scan flops", not plain and scan > 0,
-                 f"{scan} scan flops, {len(plain)} plain flops" + (f" ({plain[0]} ...)" if plain else ""))
+    if args.final:
+        kept_out = read_names(args.kept_out)
+        unlisted = sorted(set(plain) - kept_out)
+        missing = sorted(kept_out - set(plain))
+        report.check("scan flops", not unlisted and not missing and scan > 0,
+                     f"{scan} scan flops, {len(plain)} plain flops, {len(kept_out)} kept out by name; "
+                     f"{len(unlisted)} plain and not listed, {len(missing)} listed and not plain"
+                     + (f" ({'; '.join((unlisted + missing)[:4])})" if unlisted or missing else ""))
+    else:
+        report.check("scan flops", not plain and scan > 0,
+                     f"{scan} scan flops, {len(plain)} plain flops" + (f" ({plain[0]} ...)" if plain else ""))
 
     # Placement
     unplaced = [inst.getName() for inst in cells + macros if not inst.getPlacementStatus() in
@@ -133,8 +174,7 @@ def main():
             for shape in wire.getWires():
                 if overlaps(box(shape), notch):
                     grid += 1
-        wire = net.getWire()
-        if wire is not None and overlaps(box(wire.getBBox()), notch):
+        if wire_in_notch(net, notch):
             wires += 1
     covered = any(blockage.getBBox().xMin() <= notch[0] and blockage.getBBox().yMin() <= notch[1]
                   and blockage.getBBox().xMax() >= notch[2] and blockage.getBBox().yMax() >= notch[3]
@@ -227,6 +267,24 @@ def main():
     max_layer = block.getMaxRoutingLayer()
     report.check("routing layers", 0 < max_layer <= top,
                  f"signal layers up to level {max_layer} ({SIGNAL_LAYERS[-1]} is {top})")
+
+    # SRAMs and pads where the floorplan put them
+    if args.final:
+        placed_db = odb.dbDatabase.create()
+        odb.read_db(placed_db, args.placed)
+        placed_block = placed_db.getChip().getBlock()
+        fixed = [inst for inst in placed_block.getInsts()
+                 if inst.getMaster().isBlock() or inst.getMaster().isPad()]
+        moved = []
+        for reference in fixed:
+            inst = block.findInst(reference.getName())
+            if (inst is None or inst.getMaster().getName() != reference.getMaster().getName()
+                    or inst.getLocation() != reference.getLocation() or inst.getOrient() != reference.getOrient()):
+                moved.append(reference.getName())
+        now = sum(1 for inst in insts if inst.getMaster().isBlock() or inst.getMaster().isPad())
+        report.check("macro and pad places", not moved and now == len(fixed) and len(fixed) > 0,
+                     f"{len(fixed)} SRAMs and pad cells of the placed database, {len(moved)} moved or missing, "
+                     f"{now} here" + (f" ({'; '.join(moved[:4])})" if moved else ""))
 
     if report.failed:
         print(f"FAIL  {report.failed} floorplan checks missed")

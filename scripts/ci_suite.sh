@@ -20,7 +20,7 @@ suite_start=$SECONDS
 
 # Steps in the order of the summary
 STEPS="function reset_x reset_x_cases synth floorplan place scan early floorplan_targets
-       signal_layers check_cases scan_shift scan_shift_cases"
+       signal_layers check_cases scan_shift scan_shift_cases stitched_targets stitched_cases"
 
 # One step: name, then the command. Steps run in lanes side by side, so
 # each leaves its result in a status file for the summary.
@@ -79,7 +79,8 @@ flow_lane() {
         for name in synth floorplan place; do
             [ -e "$LOGS/$name.status" ] || blocked "$name"
         done
-        blocked scan early floorplan_targets signal_layers check_cases scan_shift scan_shift_cases
+        blocked scan early floorplan_targets signal_layers check_cases scan_shift scan_shift_cases \
+            stitched_targets stitched_cases
         return
     fi
 
@@ -96,8 +97,12 @@ flow_lane() {
             step scan_shift       make check_scan_shift
             step scan_shift_cases make check_scan_shift_cases
         } &
+        {
+            step stitched_targets make check_floorplan_final FLOORPLAN_DB="$BUILD/4_1_scan.odb"
+            step stitched_cases   make check_floorplan_final_cases
+        } &
     else
-        blocked early signal_layers scan_shift scan_shift_cases
+        blocked early signal_layers scan_shift scan_shift_cases stitched_targets stitched_cases
     fi
     wait
 }

@@ -1,6 +1,6 @@
 # ----------------------------------------------------------------------
 # pearlite-1.0.toml    Sign-off configuration of the Pearlite-L0T chip,
-#                      release 1.0's layout (make signoff_1_0)
+#                      release 1.0's layout (make signoff_1_0 at d79a780)
 # ----------------------------------------------------------------------
 
 include = "signoff/pearlite.common.toml"

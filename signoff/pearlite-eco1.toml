@@ -1,6 +1,6 @@
 # ----------------------------------------------------------------------
 # pearlite-eco1.toml    Sign-off configuration of the Pearlite-L0T chip
-#                       after ECO 1, release 1.1 (make signoff_1_1)
+#                       after ECO 1, release 1.1 (make signoff_1_1 at 7bdb0b8)
 # ----------------------------------------------------------------------
 
 # ECO 1 redraws the wiring of SRAM input nets on release 1.0's final

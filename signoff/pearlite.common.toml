@@ -3,9 +3,9 @@
 #                         Pearlite-L0T chip
 # ----------------------------------------------------------------------
 
-# Included by pearlite.toml (release 1.2), pearlite-eco1.toml (release 1.1,
-# release 1.0's layout after ECO 1) and pearlite-1.0.toml, which name the
-# files that they judge.
+# Included by pearlite.toml (release 1.3), which names the files that it
+# judges. pearlite-eco1.toml (release 1.1) and pearlite-1.0.toml include it
+# at the commits of those releases.
 
 include = "signoff/pearlite.limits.toml"
 design  = "design.json"

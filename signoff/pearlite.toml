@@ -1,16 +1,15 @@
 # ----------------------------------------------------------------------
 # pearlite.toml    Sign-off configuration of the Pearlite-L0T chip,
-#                  release 1.2 (make signoff)
+#                  release 1.3 (make signoff)
 # ----------------------------------------------------------------------
 
-# Release 1.2 is built from release 1.1's netlist with its own clock tree
-# and route (flow/lowpower). Everything but its files and the power goal
-# is release 1.1's.
+# Release 1.3 is built from the RTL with the low-power clock tree and
+# route of flow/lowpower, which release 1.2 introduced.
 
 include = "signoff/pearlite.common.toml"
 
 [vars]
-build = "build/pearlite-1.2"
+build = "build/pearlite-1.3"
 
 [files]
 synth = "build/pearlite/1_synth.v"
