@@ -96,8 +96,10 @@ clk_local, selected by CLOCK_SELECT (section 6). A switch stops clk_core for
 at most three cycles of the old clock and three of the new one, with no pulse
 shorter than the shorter of the two half periods. If the old source has
 stopped, the switch completes once the new source has run for 16 of its
-cycles without seeing an edge of the old one. Register contents are kept
-across a switch.
+cycles without seeing an edge of the old one. A stopped source must not
+restart from the 14th to the 20th cycle of the other source after the write
+that switches away from it, or clk_core can carry a shortened pulse.
+Register contents are kept across a switch.
 
 tx_clk is clk_core divided by 2 and is forwarded from the same divider that
 clocks the transmit registers. It is held low while the core reset is
@@ -179,7 +181,8 @@ A read is requested when the address is complete (after the 8th rising edge)
 and its data is driven from the 16th falling edge on. A write takes effect
 after the 32nd rising edge. A transaction that ends before the 32nd rising
 edge writes nothing. spi_cs_n must stay high for at least 200 ns between
-transactions. Register writes other than CLOCK_SELECT need clk_core to run.
+transactions. Register reads and writes other than those of CLOCK_SELECT
+need clk_core to run.
 
 6.2 Register map
 ----------------
@@ -196,7 +199,8 @@ Address  Name                    Type  Reset    Contents
                                                 [2] slot reference locked
 0x02     CLOCK_SELECT            RW    0x0000   [0] 1 = clk_beam, 0 = clk_local
 0x03     SOFT_RESET              WO    0x0000   [0] link reset, [1] pipeline
-                                                reset, [2] counter clear
+                                                reset, [2] counter clear,
+                                                reads as 0
 0x04     FLAG_ENABLE             RW    0x000F   [3:0] enables of {multiplicity,
                                                 diagonal, two, single}
 0x05     MULTIPLICITY_THRESHOLD  RW    0x0008   [7:0] count sum threshold
@@ -229,9 +233,14 @@ Address  Name                    Type  Reset    Contents
 0x35+8q  HIT_OVERFLOW_Qq         RO    0        hits lost on a full hit FIFO
 =======  ======================  ====  =======  ==============================
 
-Counters are 16 bits wide and wrap. CLOCK_SELECT lives in the spi_sck domain
-and can be written while clk_core is stopped. LATENCY and RING_WINDOW must
-satisfy L + 4 <= W. The specification derives the least useful L.
+Counters are 16 bits wide and wrap. An event is in its counter 2 core
+cycles after the unit that raises it has registered it. A lost word is
+counted within 6 core cycles of its arrival, because its count crosses
+from rx_clk, and words lost while clk_core is stopped are all counted
+within 6 core cycles after it runs again. CLOCK_SELECT lives in the
+spi_sck domain and can be written while clk_core is stopped. LATENCY and
+RING_WINDOW must satisfy L + 4 <= W. The specification derives the least
+useful L.
 
 6.3 Slew table access
 ---------------------
@@ -269,6 +278,8 @@ the same channel sees the update. The rule is as follows.
 * Any other entry: the entry keeps the later of the two edges in time
   (signed difference modulo 2^16, the incoming edge on a tie) and the other
   edge is counted in ORPHANS.
+
+The age restarts whenever the entry takes the incoming edge.
 
 A sweeper visits one entry per cycle, in channel order, and empties an entry
 that has been pending for more than PAIRING_TIMEOUT core cycles, counting it
@@ -351,10 +362,15 @@ real-time step.
 
 The sweep reads a slot one cycle after the reference passes the slot plus
 L, or two cycles after its previous read, whichever is later. The primitive
-register is loaded 7 cycles after that read decision, so a primitive leaves
-8 cycles after the reference passes its slot plus L when the reference moves
-by real-time steps. A pull of k slots adds up to 2(k - 1) cycles. The ring
-read to primitive register pipeline is 5 cycles long for all four rings.
+register is loaded 7 cycles after that read decision, so a primitive reaches
+the primitive register 8 cycles after the reference passes its slot plus L
+when the reference moves by real-time steps. A pull of k slots adds up to
+2(k - 1) cycles. The ring read to primitive register pipeline is 5 cycles
+long for all four rings. tx_valid and tx_data change at the pins 2 or 3
+core cycles after the primitive register is loaded, on the next rising edge
+of tx_clk_div that the timed layout lets take the primitive. A zero-delay
+RTL simulation shows 1 or 2 cycles, because there the transmit registers
+already take it at the tx_clk_div edge made by the same clk_core edge.
 
 7.7 Coincidence
 ---------------

@@ -291,7 +291,8 @@ clk_beam    port clk_beam                              8.474 ns        8.474 ns,
 clk_local   port clk_local                             10 ns, stopped  10 ns              40 ns
 clk_core    u_output_or/X, generated, combinational    from clk_beam   from clk_local     from clk_local
 tx_clk_div  u_tx_div_buffer/X, generated, divide by 2  16.948 ns       20 ns              not defined
-tx_clk      port tx_clk, generated, inverted           16.948 ns       20 ns              not defined
+tx_clk      port tx_clk, generated, divide by 1        16.948 ns       20 ns              40 ns, from
+            (not inverted)                                                                clk_local
 rx_clk      port rx_clk                                10 ns           10 ns              not defined
 spi_sck     port spi_sck                               100 ns          100 ns             not defined
 ==========  =========================================  ==============  =================  =================
