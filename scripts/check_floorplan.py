@@ -85,18 +85,19 @@ def read_names(path):
 
 
 def wire_in_notch(net, notch):
-    """A routed net's own shapes, since its bounding box can span the notch."""
+    """A routed net's own wire shapes, path by path."""
     wire = net.getWire()
-    if wire is None or not overlaps(box(wire.getBBox()), notch):
+    if wire is None:
         return False
-    shapes = odb.dbWireShapeItr()
-    shapes.begin(wire)
-    while True:
-        shape = odb.dbShape()
-        if not shapes.next(shape):
-            return False
-        if overlaps(box(shape), notch):
-            return True
+    paths = odb.dbWirePathItr()
+    paths.begin(wire)
+    path = odb.dbWirePath()
+    path_shape = odb.dbWirePathShape()
+    while paths.getNextPath(path):
+        while paths.getNextShape(path_shape):
+            if overlaps(box(path_shape.shape), notch):
+                return True
+    return False
 
 
 def main():
@@ -133,7 +134,9 @@ def main():
     macros = [inst for inst in insts if inst.getMaster().isBlock()]
 
     # Utilization over the L
-    cell_area = sum(inst.getMaster().getWidth() * inst.getMaster().getHeight() for inst in cells)
+    # Fill and decap cells, which the final layout has, are left out.
+    logic = [inst for inst in cells if not re.match(r"sg13g2_(fill|decap)", inst.getMaster().getName())]
+    cell_area = sum(inst.getMaster().getWidth() * inst.getMaster().getHeight() for inst in logic)
     macro_area = sum(inst.getMaster().getWidth() * inst.getMaster().getHeight() for inst in macros)
     utilization = (cell_area + macro_area) / dbu ** 2 / l_area
     detail = (f"{100 * utilization:.1f}% of the {l_area / 1e6:.3f} mm2 L "
