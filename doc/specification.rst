@@ -824,7 +824,8 @@ Total           92.2 mW      79.3 mW
 
 The sign-off power check of release 1.2's routed layout gave 78.98 mW,
 with the clock network at 28.74 mW (run r30, make signoff from a clean
-checkout).
+checkout), and that of release 1.3, built by the same flow, 78.50 mW with
+the clock network at 28.75 mW (run r33).
 
 The registers' share is set by the 4,590 free-running registers of clk_core
 (22.0 mW). The breakdown lists 102 register banks on free-running clocks

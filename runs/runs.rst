@@ -45,6 +45,9 @@ r28   d0f2164  route, stopped    --       --        --       0         0      --
 r29   7074983  sign-off, part    0.194    0.000     0.157    0         0      2,322,578   r12_low_power_tree.rst
 r30   d79a780  whole run         0.194    0.000     0.157    0         0      2,322,578   r13_release_1_2.rst
 r31   d79a780  release run       0.194    0.000     0.157    --        0      2,322,578   r13_release_1_2.rst
+r32   2d29217  GDS               --       --        --       0         0      2,327,729   r14_release_1_3.rst
+r33   8ff1555  whole sign-off    0.169    0.000     0.148    0         0      2,327,729   r14_release_1_3.rst
+r34   8ff1555  release run       0.169    0.000     0.148    --        0      2,327,729   r14_release_1_3.rst
 ====  =======  ================  =======  ========  =======  ========  =====  ==========  =========================
 
 From r10 on, slacks are sign-off's, with extracted parasitics; its DRC
@@ -70,7 +73,15 @@ ECO, and run r29 the route stage and the stages after it again at 7074983
 in run r28's build folder, with every sign-off check but DRC. Run r30 is
 ``make signoff`` from a clean checkout of d79a780, the first at which it
 builds and signs off release 1.2 (its databases equal run r29's), and run
-r31 the sign-off with the release bars on run r30's database. For runs r21
+r31 the sign-off with the release bars on run r30's database. Run r32 is
+``make gds_1_3`` (then spelt ``make gds_1_2 BUILD_1_2=build/pearlite-1.3``)
+from a clean checkout of 2d29217 into an empty build folder, which built
+release 1.3's layout from the RTL, and run r33 is ``make signoff`` from a
+clean checkout of 8ff1555, whose stage inputs equal 2d29217's, on run
+r32's build folder: it rebuilt no stage and ran the sign-off, the final
+checks and the stricter antenna deck. Run r34 is the sign-off with the
+release bars on the same database. Run r32's area is the route stage's
+design area after its ECO. For runs r21
 to r24 the overflow column is empty because ECO 1 runs no router, and the
 DRC column is the sign-off's router_violations figure. Runs r14 and r16
 are timed in the route stage's own session for each mode and corner, which

@@ -3,19 +3,19 @@ pearlite,bench_crossing_interval_cycles,2
 pearlite,bench_link_accept_pct,100
 pearlite,bench_workload_end_ns,137203
 pearlite,bench_workload_start_ns,97203
-pearlite,cell_area_um2,1.53874e+06
+pearlite,cell_area_um2,1.54389e+06
 pearlite,core_area_um2,5.25354e+06
 pearlite,die_area_um2,1.024e+07
-pearlite,excepted_endpoints,4852
+pearlite,excepted_endpoints,4908
 pearlite,exceptions,34
-pearlite,hold_slack_ns,0.016651
+pearlite,hold_slack_ns,0.027275
 pearlite,max_delays_ns,8.474
 pearlite,period_ns,8.474
-pearlite,power_mw,78.983
-pearlite,setup_slack_ns,0.194201
-pearlite,synth_cells,112679
-pearlite,timed_endpoints,104255
-pearlite,wire_length_um,4.59515e+06
+pearlite,power_mw,78.4997
+pearlite,setup_slack_ns,0.168893
+pearlite,synth_cells,111490
+pearlite,timed_endpoints,104812
+pearlite,wire_length_um,4.63132e+06
 pearlite-eco1,bench_crossing_interval_cycles,2
 pearlite-eco1,bench_link_accept_pct,100
 pearlite-eco1,bench_workload_end_ns,137203
