@@ -184,15 +184,21 @@ mode and corner, routing with repair at global route and an ECO in the
 routing session, the GDS with seal ring and fill, sign-off and releases
 1.0 (runs r17 and r18), 1.1 with ECO 1 (runs r23 and r24), 1.2 with the
 low-power clock tree (runs r30 and r31) and 1.3 with the lost-word count
-mended (runs r32 to r34), the final checks on the final layout's floorplan
+mended (runs r32 to r34; run r33's kit DRC with the extra rules was still
+running at this commit), the final checks on the final layout's floorplan
 and scan targets, and the hand-off views of release 1.3's database
 (`make handoff`, 16 views read back). The landing checks (`make test`)
 passed on a clean clone of 960e008 (15 of 15 steps, 1,633 s, beside run
-r32); the later commits change only the documents, the run records and
-the figures that the runs wrote.
+r32); 2190e0e mends the final floorplan check, and the commits after it
+change only the documents, the run records, the pending list and the
+figures that the runs wrote.
 
 Open:
 
+* Run r33's kit DRC with its extra rules (the front-end extra deck) had
+  not ended at this commit. Every other check of run r33 passed, and the
+  release run r34 passed the kit DRC without the extra rules on the same
+  GDS.
 * The RTL candidates for a later release: 102 register banks on
   free-running clocks that change in under 2% of cycles, about 8.3 mW by
   estimate, are listed in the power breakdown of release 1.1
