@@ -195,7 +195,7 @@ figures that the runs wrote.
 
 Open:
 
-* Run r33's kit DRC with its extra rules (the front-end extra deck) had
+* Run r33's kit DRC with its extra rules (the first of its extra decks) had
   not ended at this commit. Every other check of run r33 passed, and the
   release run r34 passed the kit DRC without the extra rules on the same
   GDS.
