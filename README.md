@@ -188,10 +188,10 @@ mended (runs r32 to r34; run r33's kit DRC with the extra rules was still
 running at this commit), the final checks on the final layout's floorplan
 and scan targets, and the hand-off views of release 1.3's database
 (`make handoff`, 16 views read back). The landing checks (`make test`)
-passed on a clean clone of 960e008 (15 of 15 steps, 1,633 s, beside run
-r32); 2190e0e mends the final floorplan check, and the commits after it
-change only the documents, the run records, the pending list and the
-figures that the runs wrote.
+passed on clean clones of 960e008 (15 of 15 steps, 1,633 s, beside run
+r32) and 176a439 (15 of 15, 1,813 s, beside run r33), which holds the
+mended final floorplan check of 2190e0e; the commits after 176a439 change
+only the README and the integration notes.
 
 Open:
 
