@@ -127,8 +127,16 @@ own lines were:
     PASS  routing      5 of 5 items passed, 1718 s
     PASS  ir           2 of 2 items passed, 1756 s
     PASS  lvs          22 of 22 items passed, 3566 s
+    PASS  drc          3 of 3 items passed, 10305 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        5 of 5 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    N/A   record       17 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS pearlite: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
 
-At this commit the kit DRC with its extra rules was still running.
+Its own make final_checks_1_3 then stopped at check_floorplan_final, as
+below, and make signoff ended with Error 1 at 02:57, for that and for the
+stricter antenna deck.
 
 The project's final checks were run one by one on the final database with
 the scripts of commit 2190e0e, with the route stage's parasitics, as make
@@ -332,7 +340,7 @@ clk_local
 SRAM input slew, least margin               +0.066 ns               +0.080 ns
 SRAM input hold at fast, least              +0.053 ns               +0.050 ns
 IR drop, VDD / VSS                          0.418% / 0.474%         0.410% / 0.526%
-Kit DRC / LVS                               pass / pass (22 of 22)  pass (r34) / pass (22 of 22)
+Kit DRC / LVS                               pass / pass (22 of 22)  pass / pass (22 of 22)
 Stricter antenna deck, over 200 / from 150  0 / 249                 1 gate (2 polygons,
                                                                     200.7) / 286
 Cell area                                   1,538,740 um2           1,543,891 um2

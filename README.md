@@ -31,10 +31,9 @@ eight threads) built the layout from the RTL in 2 hours 28
 minutes, and run r33 (`make signoff` from a clean checkout of 8ff1555,
 whose stage inputs equal those of 2d29217, on run r32's build folder,
 which it found up to date) signed it off with `signoff/pearlite.toml`:
-every check of the sign-off has passed (lock 3 of 3, slack 78 of 78,
-clocks 30 of 30, electrical 28 of 28, LVS 22 of 22) but the kit DRC with
-its extra rules, which was still running at this commit; the release run
-r34 passed the kit DRC without the extra rules. The sign-off power check gave **78.50 mW** on the bench
+**SIGNOFF PASS** `pearlite`, 29 checks passed (lock 3 of 3, slack 78 of
+78, clocks 30 of 30, electrical 28 of 28, goals 5 of 5, kit DRC 3 of 3
+with its extra rules, LVS 22 of 22). The sign-off power check gave **78.50 mW** on the bench
 workload (release 1.2: 78.98 mW, goal 83.0), with the clock network at
 28.75 mW. `signoff run signoff/pearlite.toml --release` on the same
 checkout and database (run r34) ended **SIGNOFF PASS** with the release
@@ -124,7 +123,7 @@ uncertainty. The flow is deterministic at a fixed thread count.
 | Signal layers (own check, final database) | Metal1 to Metal5 | Metal5 highest; 69 ports above it, all on bond pads (84,489 routed nets) | Metal5 highest; 69 ports above it, all on bond pads (84,981 routed nets) | Metal5 highest; 69 ports above it, all on bond pads (87,045 routed nets) |
 | Static IR drop per rail | 3% | VDD 0.410%, VSS 0.526% | VDD 0.418%, VSS 0.474% | VDD 0.474%, VSS 0.486% |
 | Router DRC, antenna, overflow after the route stage's ECO; ECO 1 | 0 | 0, 0, 0 (route stage of run r32); no ECO 1 | 0, 0, 0 (route stage); no ECO 1 | 0, 0, 0 (route stage, equal to run r17's); ECO 1 runs no router: 3 nets drawn, OpenROAD antenna check 0 |
-| Kit DRC on the GDS | clean | pass (3 of 3, release run r34, without the extra rules; run r33 with them still running at this commit) | pass (3 of 3, with the extra rules) | pass (3 of 3) |
+| Kit DRC on the GDS | clean | pass (3 of 3, with the extra rules) | pass (3 of 3, with the extra rules) | pass (3 of 3) |
 | Antenna ratio by the stricter deck (own check, `make check_antenna_strict`, marks from 150) | 200 (rule) | **one gate at 200.7** (input A of the scan-enable buffer fanout36793; listed in signoff/pending); SRAM inputs at most 157.0 (quadrant 3 slew SRAM A_DIN[5]); 286 gate polygons from 150 up | no gate over 200 with no drawn change; SRAM inputs at most 186.2 (quadrant 0 ring SRAM A_ADDR[6]); 249 gate polygons from 150 up (highest 199.1) | no gate over 200; SRAM inputs at most 171.2 (quadrant 2 slew SRAM A_ADDR[1]); 297 gate polygons from 150 up, 291 of them standard cells (highest 199.6) |
 | LVS of the GDS | clean | pass (22 of 22) | pass (22 of 22) | pass (22 of 22) |
 | Die area | 10,240,000 um2 | 10,240,000 um2 (3,200 x 3,200 um) | 10,240,000 um2 (3,200 x 3,200 um) | 10,240,000 um2 (3,200 x 3,200 um) |
@@ -184,8 +183,7 @@ mode and corner, routing with repair at global route and an ECO in the
 routing session, the GDS with seal ring and fill, sign-off and releases
 1.0 (runs r17 and r18), 1.1 with ECO 1 (runs r23 and r24), 1.2 with the
 low-power clock tree (runs r30 and r31) and 1.3 with the lost-word count
-mended (runs r32 to r34; run r33's kit DRC with the extra rules was still
-running at this commit), the final checks on the final layout's floorplan
+mended (runs r32 to r34), the final checks on the final layout's floorplan
 and scan targets, and the hand-off views of release 1.3's database
 (`make handoff`, 16 views read back). The landing checks (`make test`)
 passed on clean clones of 960e008 (15 of 15 steps, 1,633 s, beside run
@@ -195,10 +193,6 @@ only the README and the integration notes.
 
 Open:
 
-* Run r33's kit DRC with its extra rules (the first of its extra decks) had
-  not ended at this commit. Every other check of run r33 passed, and the
-  release run r34 passed the kit DRC without the extra rules on the same
-  GDS.
 * The RTL candidates for a later release: 102 register banks on
   free-running clocks that change in under 2% of cycles, about 8.3 mW by
   estimate, are listed in the power breakdown of release 1.1
