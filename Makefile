@@ -63,6 +63,7 @@ $(KEYS)/%.key: FORCE
 include flow/synth.mk
 include flow/physical.mk
 include flow/handoff.mk
+include eco/eco2.mk
 
 # ----------------------------------------------------------------------
 # Release 1.3
@@ -81,13 +82,28 @@ LOWPOWER   = BUILD=$(BUILD_1_3) SYNTH_NETLIST=$(BUILD)/1_synth.v CTS_DB=$(BUILD_
                             flow/lowpower/route_eco.tcl flow/eco_timing.tcl flow/extract.tcl" \
              ROUTE_REPAIR_TCL=$(CURDIR)/flow/lowpower/route_eco.tcl
 
-.PHONY: cts_1_3 route_1_3 gds_1_3 final_checks_1_3 antenna_strict_1_3 power_estimate
+.PHONY: cts_1_3 route_1_3 gds_1_3 eco2_1_3 final_checks_1_3 antenna_strict_1_3 check_eco2_cases_1_3
+.PHONY: power_estimate
 
 cts_1_3 route_1_3 gds_1_3: $(BUILD)/1_synth.v
 	$(MAKE) $(LOWPOWER) $(patsubst %_1_3,%,$@)
 
-final_checks_1_3 antenna_strict_1_3: gds_1_3
-	$(MAKE) $(LOWPOWER) $(patsubst antenna_strict,check_antenna_strict,$(patsubst %_1_3,%,$@))
+# ECO 2 (eco/eco2.mk) on the final database: release 1.3's final views,
+# its GDS and its parasitics. The final checks and the stricter
+# antenna deck judge these views.
+ECO2_1_3 = $(BUILD_1_3)/7_eco2
+
+eco2_1_3: gds_1_3
+	$(MAKE) $(LOWPOWER) eco2_gds eco2_extract
+
+check_eco2_cases_1_3: gds_1_3
+	$(MAKE) $(LOWPOWER) check_eco2_cases
+
+final_checks_1_3: eco2_1_3
+	$(MAKE) $(LOWPOWER) final_checks FINAL_DB=$(ECO2_1_3).odb FINAL_SPEF=$(abspath $(BUILD_1_3))/eco2
+
+antenna_strict_1_3: eco2_1_3
+	$(MAKE) $(LOWPOWER) check_antenna_strict STRICT_GDS=$(ECO2_1_3).gds STRICT_DB=$(ECO2_1_3).odb
 
 ESTIMATE_DB       ?= $(BUILD_1_3)/4_3_repair.odb
 ESTIMATE_ACTIVITY ?= build/signoff/pearlite/activity/activity.tcl
@@ -101,8 +117,8 @@ power_estimate:
 # BREAKDOWN_FLAGS="--summary FILE" it keeps a summary that a later run
 # compares with (--compare FILE).
 BREAKDOWN_RUN      ?= r32
-BREAKDOWN_SIGNOFF  ?= build/signoff/pearlite
-BREAKDOWN_DB       ?= $(BUILD_1_3)/6_final
+BREAKDOWN_SIGNOFF  ?= build/signoff/pearlite-eco2
+BREAKDOWN_DB       ?= $(BUILD_1_3)/7_eco2
 BREAKDOWN_OUT      ?= $(BUILD)/reports/power_breakdown.rst
 BREAKDOWN_FLAGS    ?=
 
@@ -119,12 +135,14 @@ power_breakdown:
 # Sign-off
 # ----------------------------------------------------------------------
 
-# make signoff builds release 1.3 in its own folder and runs its
-# configuration (signoff/pearlite.toml), the project's own checks on its
-# final database and the stricter antenna deck on its GDS. The sign-off
-# verdict decides, and the own checks stand beside it. Releases 1.0 to 1.2
-# are made and signed off by make signoff at the commits that the README
-# names (ECO 1 and its configuration stay in eco/ and signoff/).
+# make signoff builds release 1.3 in its own folder with ECO 2, and runs
+# the ECO's configuration (signoff/pearlite-eco2.toml), the project's own
+# checks on its database and the stricter antenna deck on its GDS. The
+# sign-off verdict decides, and the own checks stand beside it.
+# signoff/pearlite.toml judges the final database before the ECO with the
+# same limits. Releases 1.0 to 1.2 are made and signed off by make signoff
+# at the commits that the README names (ECO 1 and its configuration stay
+# in eco/ and signoff/).
 SIGNOFF       ?= signoff
 SIGNOFF_FLAGS ?= --record
 
@@ -134,10 +152,10 @@ signoff: signoff_1_3
 
 # The own checks run whatever the sign-off verdict, and the target fails
 # if either fails. The stricter deck runs beside the sign-off (one thread).
-signoff_1_3: gds_1_3
+signoff_1_3: eco2_1_3
 	status=0; \
 	$(MAKE) antenna_strict_1_3 > $(BUILD_1_3)/antenna_strict.log 2>&1 & strict=$$!; \
-	$(SIGNOFF) run signoff/pearlite.toml $(SIGNOFF_FLAGS) || status=1; \
+	$(SIGNOFF) run signoff/pearlite-eco2.toml $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) final_checks_1_3 || status=1; \
 	wait $$strict || status=1; \
 	cat $(BUILD_1_3)/antenna_strict.log; \
@@ -145,7 +163,7 @@ signoff_1_3: gds_1_3
 
 # The project's checks on a final layout, with the route stage's
 # parasitics: those of $(BUILD) by default (make final_checks_1_3 runs them
-# on release 1.3). FINAL_DB and FINAL_SPEF (a folder holding slow.spef and
+# on release 1.3's ECO 2 views). FINAL_DB and FINAL_SPEF (a folder holding slow.spef and
 # fast.spef) name another. The starting utilization is judged on the
 # placed database, and every other floorplan target on the final one.
 FINAL_DB   ?= $(BUILD)/6_final.odb

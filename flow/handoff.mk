@@ -7,10 +7,10 @@
 HANDOFF_THREADS = 2
 HANDOFF_SDC     = beam.sdc standalone.sdc shift.sdc functional.tcl environment.tcl
 
-# The layout that the views describe: release 1.3's final database and GDS
-# by default. The views go to a folder beside the database.
-HANDOFF_DB  ?= $(BUILD_1_3)/6_final.odb
-HANDOFF_GDS ?= $(BUILD_1_3)/6_final.gds
+# The layout that the views describe: release 1.3's database and GDS after
+# ECO 2 by default. The views go to a folder beside the database.
+HANDOFF_DB  ?= $(BUILD_1_3)/7_eco2.odb
+HANDOFF_GDS ?= $(BUILD_1_3)/7_eco2.gds
 HANDOFF      = $(patsubst %/,%,$(dir $(HANDOFF_DB)))/handoff
 
 export HANDOFF HANDOFF_THREADS HANDOFF_DB
@@ -27,7 +27,7 @@ handoff_session = $(OPENROAD) -no_init -no_splash -threads $(HANDOFF_THREADS) -e
 # describes.
 handoff:
 	@for file in $(HANDOFF_DB) $(HANDOFF_GDS); do \
-		test -s $$file || { echo "FAIL  $$file missing or empty (make gds_1_3 or gds builds it)"; exit 1; }; \
+		test -s $$file || { echo "FAIL  $$file missing or empty (make eco2_1_3 or gds builds it)"; exit 1; }; \
 	done
 	mkdir -p $(HANDOFF)/netlist $(HANDOFF)/liberty $(HANDOFF)/sdc $(HANDOFF)/logs
 	cp $(HANDOFF_GDS) $(HANDOFF)/pearlite.gds
@@ -52,7 +52,7 @@ handoff:
 	exit $$status
 
 handoff_1_3:
-	$(MAKE) handoff HANDOFF_DB=$(BUILD_1_3)/6_final.odb HANDOFF_GDS=$(BUILD_1_3)/6_final.gds
+	$(MAKE) handoff HANDOFF_DB=$(BUILD_1_3)/7_eco2.odb HANDOFF_GDS=$(BUILD_1_3)/7_eco2.gds
 
 # ----------------------------------------------------------------------
 # Readback on bad views

@@ -147,21 +147,27 @@ $(KEYS)/klayout.tool: FORCE
 		|| { rm -f $$tmp; exit 1; }; \
 	$(update_key)
 
+# $(call stream_gds,DEF,GDS,NAME): the DEF streamed, sealed and filled
+# into GDS, with the steps' files and logs named from NAME.
+define stream_gds
+	mkdir -p $(LOGS)
+	$(KLAYOUT) -zz -r $(FLOW_DIR)/stream.py -rd tech=$(PLATFORM_DIR)/sg13g2.lyt -rd def_file=$(1) \
+		-rd lef_files="$(STREAM_LEFS)" -rd gds_files="$(STREAM_GDS)" -rd top=pearlite \
+		-rd output=$(BUILD)/$(3)_stream.gds > $(LOGS)/$(3)_stream.log 2>&1
+	set -- $$(awk '/^UNITS/ {units = $$4} /^DIEAREA/ {print ($$7 - $$3) / units, ($$8 - $$4) / units}' $(1)) && \
+	PDK=ihp-sg13g2 KLAYOUT_PATH=$(KIT_KLAYOUT) $(KLAYOUT) -n sg13g2 -zz \
+		-r $(KIT_KLAYOUT)/tech/scripts/sealring.py -rd width=$$1 -rd height=$$2 \
+		-rd input=$(BUILD)/$(3)_stream.gds -rd output=$(BUILD)/$(3)_seal.gds > $(LOGS)/$(3)_seal.log 2>&1
+	$(KLAYOUT) -zz -r $(FLOW_DIR)/fill.py -rd input_file=$(BUILD)/$(3)_seal.gds -rd output_file=$(2) \
+		> $(LOGS)/$(3)_fill.log 2>&1
+	grep '^Density' $(LOGS)/$(3)_fill.log
+endef
+
 KEY_OUTPUTS_6_gds = $(BUILD)/6_final.gds
 
 $(KEYS)/6_gds.key: $(BUILD)/6_final.def flow/stream.py flow/fill.py $(KEYS)/klayout.tool
 $(BUILD)/6_final.gds: $(KEYS)/6_gds.key
-	mkdir -p $(LOGS)
-	$(KLAYOUT) -zz -r $(FLOW_DIR)/stream.py -rd tech=$(PLATFORM_DIR)/sg13g2.lyt -rd def_file=$(BUILD)/6_final.def \
-		-rd lef_files="$(STREAM_LEFS)" -rd gds_files="$(STREAM_GDS)" -rd top=pearlite \
-		-rd output=$(BUILD)/6_stream.gds > $(LOGS)/6_stream.log 2>&1
-	set -- $$(awk '/^UNITS/ {units = $$4} /^DIEAREA/ {print ($$7 - $$3) / units, ($$8 - $$4) / units}' $(BUILD)/6_final.def) && \
-	PDK=ihp-sg13g2 KLAYOUT_PATH=$(KIT_KLAYOUT) $(KLAYOUT) -n sg13g2 -zz \
-		-r $(KIT_KLAYOUT)/tech/scripts/sealring.py -rd width=$$1 -rd height=$$2 \
-		-rd input=$(BUILD)/6_stream.gds -rd output=$(BUILD)/6_seal.gds > $(LOGS)/6_seal.log 2>&1
-	$(KLAYOUT) -zz -r $(FLOW_DIR)/fill.py -rd input_file=$(BUILD)/6_seal.gds -rd output_file=$@ \
-		> $(LOGS)/6_fill.log 2>&1
-	grep '^Density' $(LOGS)/6_fill.log
+	$(call stream_gds,$(BUILD)/6_final.def,$@,6)
 
 # ----------------------------------------------------------------------
 # Macro inputs

@@ -1,10 +1,12 @@
 # ----------------------------------------------------------------------
 # pearlite.toml    Sign-off configuration of the Pearlite-L0T chip,
-#                  release 1.3 (make signoff)
+#                  release 1.3's final database before ECO 2
 # ----------------------------------------------------------------------
 
 # Release 1.3 is built from the RTL with the low-power clock tree and
-# route of flow/lowpower, which release 1.2 introduced.
+# route of flow/lowpower, which release 1.2 introduced. make signoff runs
+# signoff/pearlite-eco2.toml, which judges the views after ECO 2 with the
+# same limits and compares them with this configuration's database.
 
 include = "signoff/pearlite.common.toml"
 
