@@ -117,7 +117,7 @@ power_estimate:
 # BREAKDOWN_FLAGS="--summary FILE" it keeps a summary that a later run
 # compares with (--compare FILE).
 BREAKDOWN_RUN      ?= r32
-BREAKDOWN_SIGNOFF  ?= build/signoff/pearlite-eco2
+BREAKDOWN_SIGNOFF  ?= build/signoff/pearlite
 BREAKDOWN_DB       ?= $(BUILD_1_3)/7_eco2
 BREAKDOWN_OUT      ?= $(BUILD)/reports/power_breakdown.rst
 BREAKDOWN_FLAGS    ?=
@@ -136,13 +136,12 @@ power_breakdown:
 # ----------------------------------------------------------------------
 
 # make signoff builds release 1.3 in its own folder with ECO 2, and runs
-# the ECO's configuration (signoff/pearlite-eco2.toml), the project's own
-# checks on its database and the stricter antenna deck on its GDS. The
-# sign-off verdict decides, and the own checks stand beside it.
-# signoff/pearlite.toml judges the final database before the ECO with the
-# same limits. Releases 1.0 to 1.2 are made and signed off by make signoff
-# at the commits that the README names (ECO 1 and its configuration stay
-# in eco/ and signoff/).
+# the ECO's configuration (signoff/pearlite.toml), the
+# project's own checks on its database and the stricter antenna deck on
+# its GDS. The sign-off verdict decides, and the own checks stand beside
+# it. Releases 1.0 to 1.2, and release 1.3's layout before ECO 2, are made
+# and signed off by make signoff at the commits that the README names
+# (ECO 1 and its configuration stay in eco/ and signoff/).
 SIGNOFF       ?= signoff
 SIGNOFF_FLAGS ?= --record
 
@@ -155,7 +154,7 @@ signoff: signoff_1_3
 signoff_1_3: eco2_1_3
 	status=0; \
 	$(MAKE) antenna_strict_1_3 > $(BUILD_1_3)/antenna_strict.log 2>&1 & strict=$$!; \
-	$(SIGNOFF) run signoff/pearlite-eco2.toml $(SIGNOFF_FLAGS) || status=1; \
+	$(SIGNOFF) run signoff/pearlite.toml $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) final_checks_1_3 || status=1; \
 	wait $$strict || status=1; \
 	cat $(BUILD_1_3)/antenna_strict.log; \
