@@ -824,8 +824,9 @@ Total           92.2 mW      79.3 mW
 
 The sign-off power check of release 1.2's routed layout gave 78.98 mW,
 with the clock network at 28.74 mW (run r30, make signoff from a clean
-checkout), and that of release 1.3, built by the same flow, 78.50 mW with
-the clock network at 28.75 mW (run r33).
+checkout), and that of release 1.3, built by the same flow and finished
+by ECO 2, 78.50 mW with the clock network at 28.75 mW (run r36; run r33
+gave the same on the layout before the ECO).
 
 The registers' share is set by the 4,590 free-running registers of clk_core
 (22.0 mW). The breakdown lists 102 register banks on free-running clocks
@@ -844,4 +845,9 @@ check does not add. In release 1.2 the route stage scales the gate area
 of each SRAM input by (200 - ratio) / 200 while it checks and repairs
 antennas, so that a net into an SRAM is held to what the SRAM leaves of the
 rule, and puts the LEF's figures back before each database is written. The
-stricter antenna deck must find no gate over 200 in the GDS.
+stricter antenna deck must find no gate over 200 in the GDS. The router's
+ratios read lower than that deck's, so a gate that the route passes can
+still be over 200 there; such a net is redrawn on the final database, with
+its long run joining the gate only on a higher metal together with the
+driver (ECO 2 of release 1.3 for one scan-enable net; integration notes,
+section 8.7).

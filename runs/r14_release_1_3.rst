@@ -194,8 +194,8 @@ diode anywhere, because the router's own ratios read lower than this
 deck's. The next standard-cell gate reads 199.9, and the SRAM inputs from
 150 up are quadrant 3's slew A_DIN[5] (157.0) and ring A_ADDR[5] (155.6).
 The miss stands in signoff/pending, and make signoff ends with an error
-for it. A diode beside the gate, drawn on the routed database with a
-sign-off of its own, is the planned mend.
+for it. ECO 2 mended it with a drawn Metal5 jumper in place of the
+planned diode (runs r35 to r38, record r15_eco2.rst).
 
 4 Release run r34
 =================

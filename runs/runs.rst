@@ -48,6 +48,10 @@ r31   d79a780  release run       0.194    0.000     0.157    --        0      2,
 r32   2d29217  GDS               --       --        --       0         0      2,327,729   r14_release_1_3.rst
 r33   8ff1555  whole sign-off    0.169    0.000     0.148    0         0      2,327,729   r14_release_1_3.rst
 r34   8ff1555  release run       0.169    0.000     0.148    --        0      2,327,729   r14_release_1_3.rst
+r35   928045a  ECO 2 trial       --       --        --       --        0      2,327,729   r15_eco2.rst
+r36   5fca123  whole sign-off    0.169    0.000     0.148    --        0      2,327,729   r15_eco2.rst
+r37   928045a  hand-off          --       --        --       --        --     --          r15_eco2.rst
+r38   5fca123  release run       0.169    0.000     0.148    --        0      2,327,729   r15_eco2.rst
 ====  =======  ================  =======  ========  =======  ========  =====  ==========  =========================
 
 From r10 on, slacks are sign-off's, with extracted parasitics; its DRC
@@ -80,10 +84,18 @@ release 1.3's layout from the RTL, and run r33 is ``make signoff`` from a
 clean checkout of 8ff1555, whose stage inputs equal 2d29217's, on run
 r32's build folder: it rebuilt no stage and ran the sign-off, the final
 checks and the stricter antenna deck. Run r34 is the sign-off with the
-release bars on the same database. Run r32's area is the route stage's
-design area after its ECO. For runs r21
-to r24 the overflow column is empty because ECO 1 runs no router, and the
-DRC column is the sign-off's router_violations figure. Runs r14 and r16
+release bars on the same database. Run r35 is ECO 2 applied by make
+eco2_1_3 from a working tree with the ECO files of 928045a to run r32's
+final database, with the stricter deck and the kit's DRC on clips and
+the frozen check; run r36 is ``make signoff`` from a clean checkout of
+5fca123 on run r32's build folder, where a first start of the same
+target at 928045a, stopped for the configuration's name, had built the
+ECO's views; run r37 is ``make handoff_1_3`` on the ECO's database and
+run r38 the sign-off with the release bars on it. Run r32's area is the
+route stage's design area after its ECO, which ECO 2 leaves unchanged. For runs r21
+to r24 and r35 to r38 the overflow column is empty because ECOs 1 and 2
+run no router, and the DRC column is the sign-off's router_violations
+figure. Runs r14 and r16
 are timed in the route stage's own session for each mode and corner, which
 equals sign-off where both were run. Run r12 is run r11's routed database
 with the later ECO and finish stages, and run r13 is r12's with the mended

@@ -12,7 +12,7 @@ pearlite,hold_slack_ns,0.027275
 pearlite,max_delays_ns,8.474
 pearlite,period_ns,8.474
 pearlite,power_mw,78.4997
-pearlite,setup_slack_ns,0.168893
+pearlite,setup_slack_ns,0.168898
 pearlite,synth_cells,111490
 pearlite,timed_endpoints,104812
 pearlite,wire_length_um,4.63132e+06

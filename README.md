@@ -14,42 +14,40 @@ temperature monitor, about 55,000 logic cells and eight SRAMs.
 
 ![Routed layout of release 1.3](doc/images/layout.png)
 
-**Release 1.3** (lost-word count) is made from commit 8ff1555. It mends
+**Release 1.3** (lost-word count) is made from commit 5fca123. It mends
 the link receiver's count of words lost on the full link FIFO: every loss
 now reaches LINK_LOST within six core cycles, also after clk_core has been
 stopped, so that a counter clear clears only the losses before it and a
 link or pipeline reset drops none of them (interface 6.2 and 7.1). The RTL
 change (commit 2d29217) passes the synchronized count's whole difference
-in one cycle and keeps the receive side's count through link resets with
-a reset synchronizer of its own. The clockstop run of the bench gained
-three episodes, which failed on release 1.2's RTL and pass now. The
-ports, pin order, outline, notch, pad ring, SRAM places, constraints,
-limits and flow are release 1.2's, and the netlist and layout are new.
-Run r32 (`make gds_1_2 BUILD_1_2=build/pearlite-1.3`, now `make
-gds_1_3`, from a clean checkout of 2d29217 into an empty build folder,
-eight threads) built the layout from the RTL in 2 hours 28
-minutes, and run r33 (`make signoff` from a clean checkout of 8ff1555,
-whose stage inputs equal those of 2d29217, on run r32's build folder,
-which it found up to date) signed it off with `signoff/pearlite.toml`:
-**SIGNOFF PASS** `pearlite`, 29 checks passed (lock 3 of 3, slack 78 of
-78, clocks 30 of 30, electrical 28 of 28, goals 5 of 5, kit DRC 3 of 3
-with its extra rules, LVS 22 of 22). The sign-off power check gave **78.50 mW** on the bench
-workload (release 1.2: 78.98 mW, goal 83.0), with the clock network at
-28.75 mW. `signoff run signoff/pearlite.toml --release` on the same
-checkout and database (run r34) ended **SIGNOFF PASS** with the release
-bars applied (30 passed, nothing open, its record item 19 of 19 within 2%
-of runs/signoff.csv). The project's final checks pass on the final
-database with the scripts of 2190e0e, run one by one: run r33's own `make
-final_checks_1_3` uses the floorplan check of 8ff1555, which crashes on a
-routed database (mended in 2190e0e). The stricter antenna deck finds one
-gate at 200.7 against the rule of 200, which the kit's deck passes; it is
-listed in `signoff/pending` and under Open, and it makes `make signoff`
-end with an error. Record:
-[runs/r14_release_1_3.rst](runs/r14_release_1_3.rst) (runs r32 to r34).
-Later commits mend the final floorplan check (2190e0e, which ran on this
-layout), change the documents and run records, list the antenna miss, and
-commit runs/signoff.csv and doc/images/layout.png as runs r33 and r32
-wrote them.
+in one cycle and keeps the receive side's count through link resets with a
+reset synchronizer of its own. The clockstop run of the bench gained three
+episodes, which failed on release 1.2's RTL and pass now. The ports, pin
+order, outline, notch, pad ring, SRAM places, constraints, limits and flow
+are release 1.2's, and the netlist and layout are new. The layout is built
+from the RTL by `make gds_1_3` (run r32, from a clean checkout of 2d29217
+into an empty build folder, eight threads, 2 hours 28 minutes; 5fca123 has
+the same stage inputs) and finished by ECO 2 (`eco/eco2.mk`,
+`eco/eco2_jumpers.txt`), a metal-only change on the final database: one
+net of the scan-enable tree leaves Metal4 on a Metal5 jumper, so that no
+gate is over the stricter antenna deck's rule of 200 (specification 13.2).
+`make signoff` from a clean checkout of 5fca123 on run r32's build folder
+(run r36) judged the ECO's views with `signoff/pearlite.toml`: **SIGNOFF
+PASS** `pearlite`, 30 checks passed (lock 3 of 3, frozen 17 of 17, slack
+78 of 78, clocks 30 of 30, electrical 28 of 28, goals 10 of 10, kit DRC 3
+of 3 with its extra rules, LVS 22 of 22), and the project's final checks
+and the stricter antenna deck passed in the same run (no gate over 200 in
+the GDS, the highest at 199.9). The sign-off power check gave **78.50 mW**
+on the bench workload (release 1.2: 78.98 mW, goal 83.0), with the clock
+network at 28.75 mW. `signoff run signoff/pearlite.toml --release` from
+another clean checkout of 5fca123 on the same database (run r38) ended
+**SIGNOFF PASS** with the release bars (31 passed, nothing open, record 19
+of 19 within 2% of runs/signoff.csv). `make handoff_1_3` built and read
+back the 16 hand-off views of the ECO's database (run r37). Records:
+[runs/r15_eco2.rst](runs/r15_eco2.rst) (ECO 2 and the sign-off, runs r35
+to r38) and [runs/r14_release_1_3.rst](runs/r14_release_1_3.rst) (the
+layout, runs r32 to r34). Later commits change only the documents and run
+records, and commit runs/signoff.csv as run r36 wrote it.
 
 **Release 1.2** (power recovery) is made from commit d79a780, where `make
 signoff` builds it (run r30: SIGNOFF PASS `pearlite`, 78.98 mW against
@@ -85,13 +83,10 @@ runs/r10_eco1.rst has close-ups of each ECO net.
 
 ## Targets and results
 
-Every figure of release 1.3 comes from run r33 (`make signoff` from a
-clean checkout of 8ff1555 on the build folder of run r32, which built the
-layout at 2d29217) or its release run r34, whose figures are the same,
-unless its row names another run; its record is
-[runs/r14_release_1_3.rst](runs/r14_release_1_3.rst). The project's final
-checks of release 1.3 are those of commit 2190e0e, run on run r32's final
-database after run r33 (see the record). Every figure of release 1.2
+Every figure of release 1.3 comes from run r36 (`make signoff` from a
+clean checkout of 5fca123 on the build folder of run r32, which built the
+layout at 2d29217; ECO 2 applied), unless its row names another run; its
+record is [runs/r15_eco2.rst](runs/r15_eco2.rst). Every figure of release 1.2
 comes from run r30 (`make signoff` from a clean checkout of d79a780), and
 of release 1.1 from run r23 (`make signoff` from a clean checkout of
 7bdb0b8, ECO 1 included), unless its row names another run; release 1.0's
@@ -104,9 +99,9 @@ slow corner (1.08 V, 125 C) with maximum RC (extracted capacitance times
 1.12) and the fast corner with minimum RC, with 5% OCV and the mode's
 uncertainty. The flow is deterministic at a fixed thread count.
 
-| Target | Limit | r33, 8ff1555 (sign-off of run r32, release 1.3) | r30, d79a780 (whole run, release 1.2) | r23, 7bdb0b8 (whole run with ECO 1, release 1.1) |
+| Target | Limit | r36, 5fca123 (sign-off of run r32's layout with ECO 2, release 1.3) | r30, d79a780 (whole run, release 1.2) | r23, 7bdb0b8 (whole run with ECO 1, release 1.1) |
 | --- | --- | --- | --- | --- |
-| Frozen against release 1.0's final database (sign-off of ECO 1) | unchanged | not applicable: a new netlist and layout (the configuration freezes nothing) | not applicable: a new layout from release 1.1's netlist (the configuration freezes nothing) | 15 of 15: logic, ports, pins, pin order, outline, clock tree, base layers, and Metal1, Via1, Via4, Metal5, TopVia1, TopMetal1, TopVia2, TopMetal2; cells added, removed, resized, moved 0; nets rerouted 3 (goal at most 3) |
+| Frozen against the final database before the ECO (sign-off of ECO 2 and of ECO 1) | unchanged | 17 of 17: logic, ports, pins, pin order, outline, clock tree, base layers, and Metal1 to Via3, TopVia1, TopMetal1, TopVia2, TopMetal2; cells added, removed, resized, moved 0; nets rerouted 1 (goal at most 1) | not applicable: a new layout from release 1.1's netlist (the configuration freezes nothing) | 15 of 15: logic, ports, pins, pin order, outline, clock tree, base layers, and Metal1, Via1, Via4, Metal5, TopVia1, TopMetal1, TopVia2, TopMetal2; cells added, removed, resized, moved 0; nets rerouted 3 (goal at most 3) |
 | Beam mode setup, clk_core 118 MHz, slow / typical / fast | WNS >= 0 | +0.169 / +2.259 / +3.047 ns, TNS 0 | +0.194 / +2.506 / +3.146 ns, TNS 0 | +0.085 / +2.534 / +3.147 ns, TNS 0 |
 | Standalone mode setup, 100 MHz, slow / typical / fast | WNS >= 0 | +0.302 / +2.209 / +2.997 ns, TNS 0 | +0.735 / +2.456 / +3.096 ns, TNS 0 | +0.759 / +2.484 / +3.097 ns, TNS 0 |
 | Scan shift setup, 25 MHz, slow / typical / fast | WNS >= 0 | +1.629 / +2.492 / +2.997 ns, TNS 0 | +1.851 / +2.643 / +3.096 ns, TNS 0 | +1.854 / +2.645 / +3.097 ns, TNS 0 |
@@ -122,9 +117,9 @@ uncertainty. The flow is deterministic at a fixed thread count.
 | Slew margin, nets into SRAM and pad inputs (report) | > 0 | +0.080 ns (quadrant 3 slew SRAM A_DIN[10]), pads +2.127 ns | +0.066 ns (quadrant 2 slew SRAM A_DIN[2]), pads +2.077 ns | +0.025 ns (quadrant 3 ring SRAM B_ADDR[0]), pads +2.078 ns |
 | Signal layers (own check, final database) | Metal1 to Metal5 | Metal5 highest; 69 ports above it, all on bond pads (84,489 routed nets) | Metal5 highest; 69 ports above it, all on bond pads (84,981 routed nets) | Metal5 highest; 69 ports above it, all on bond pads (87,045 routed nets) |
 | Static IR drop per rail | 3% | VDD 0.410%, VSS 0.526% | VDD 0.418%, VSS 0.474% | VDD 0.474%, VSS 0.486% |
-| Router DRC, antenna, overflow after the route stage's ECO; ECO 1 | 0 | 0, 0, 0 (route stage of run r32); no ECO 1 | 0, 0, 0 (route stage); no ECO 1 | 0, 0, 0 (route stage, equal to run r17's); ECO 1 runs no router: 3 nets drawn, OpenROAD antenna check 0 |
+| Router DRC, antenna, overflow after the route stage's ECO; ECO 1 or 2 | 0 | 0, 0, 0 (route stage of run r32); ECO 2 runs no router: 1 net drawn, OpenROAD antenna check 0 | 0, 0, 0 (route stage); no ECO 1 | 0, 0, 0 (route stage, equal to run r17's); ECO 1 runs no router: 3 nets drawn, OpenROAD antenna check 0 |
 | Kit DRC on the GDS | clean | pass (3 of 3, with the extra rules) | pass (3 of 3, with the extra rules) | pass (3 of 3) |
-| Antenna ratio by the stricter deck (own check, `make check_antenna_strict`, marks from 150) | 200 (rule) | **one gate at 200.7** (input A of the scan-enable buffer fanout36793; listed in signoff/pending); SRAM inputs at most 157.0 (quadrant 3 slew SRAM A_DIN[5]); 286 gate polygons from 150 up | no gate over 200 with no drawn change; SRAM inputs at most 186.2 (quadrant 0 ring SRAM A_ADDR[6]); 249 gate polygons from 150 up (highest 199.1) | no gate over 200; SRAM inputs at most 171.2 (quadrant 2 slew SRAM A_ADDR[1]); 297 gate polygons from 150 up, 291 of them standard cells (highest 199.6) |
+| Antenna ratio by the stricter deck (own check, `make check_antenna_strict`, marks from 150) | 200 (rule) | no gate over 200 (highest 199.9); SRAM inputs at most 157.0 (quadrant 3 slew SRAM A_DIN[5]); 282 gate polygons from 150 up | no gate over 200 with no drawn change; SRAM inputs at most 186.2 (quadrant 0 ring SRAM A_ADDR[6]); 249 gate polygons from 150 up (highest 199.1) | no gate over 200; SRAM inputs at most 171.2 (quadrant 2 slew SRAM A_ADDR[1]); 297 gate polygons from 150 up, 291 of them standard cells (highest 199.6) |
 | LVS of the GDS | clean | pass (22 of 22) | pass (22 of 22) | pass (22 of 22) |
 | Die area | 10,240,000 um2 | 10,240,000 um2 (3,200 x 3,200 um) | 10,240,000 um2 (3,200 x 3,200 um) | 10,240,000 um2 (3,200 x 3,200 um) |
 | Core bounding box | 5,260,000 um2 | 5,253,537 um2 (2,293.44 x 2,290.68 um) | 5,253,537 um2 (2,293.44 x 2,290.68 um) | 5,253,537 um2 (2,293.44 x 2,290.68 um) |
@@ -142,15 +137,15 @@ uncertainty. The flow is deterministic at a fixed thread count.
 | Logic cells by unit, hierarchy kept, CROSS_DEPTH 6 (make unit_size, RTL of 4181fd8) | corrected plan 55,300 |  |  | 60,206: quadrants 4 x 12,510 (crossing match 5,617 each), rest of the core 10,166 |
 | Logic cells, final netlist (sign-off count) |  | 54,002 | 54,616 | 54,616 |
 | Power, bench workload, typical | 83.0 mW (release 1.2's goal) | **78.50 mW** (clock network 28.75) | **78.98 mW** (clock network 28.74) | 92.2 mW (clock network 42.0) |
-| Hand-off views built and read back (make handoff) | 16 views | 16 of 16 pass: GDS 165.9 MB, LEF 0.60 MB, netlists 13.7 / 24.6 MB, SPEF 86.7 MB a corner, six Liberty models of 27 kB (port slacks within 0.082 / 0.048 / 0.034 ns of the layout at slow / typ / fast), three SDC byte-identical to release 1.2's | 16 of 16 pass: GDS 166.3 MB, LEF 0.61 MB, netlists 13.7 / 24.7 MB, SPEF 86.6 MB a corner, six Liberty models of 27 kB (port slacks within 0.078 / 0.046 / 0.032 ns of the layout at slow / typ / fast), three SDC byte-identical to release 1.1's | 16 of 16 pass: GDS 169.7 MB, LEF 0.62 MB, netlists 14.8 / 25.5 MB, SPEF 90.4 MB a corner, six Liberty models of 27 kB (port slacks within 0.078 / 0.046 / 0.032 ns of the layout at slow / typ / fast), three SDC; netlists, models and SDC byte-identical to release 1.0's |
+| Hand-off views built and read back (make handoff; run r37 for release 1.3) | 16 views | 16 of 16 pass: GDS 165.9 MB, LEF 0.60 MB, netlists 13.7 / 24.6 MB, SPEF 86.7 MB a corner, six Liberty models of 27 kB (port slacks within 0.082 / 0.048 / 0.034 ns of the layout at slow / typ / fast), three SDC byte-identical to release 1.2's; against the layout before ECO 2 only the GDS, the SPEF and the order of two arcs in the fast models changed | 16 of 16 pass: GDS 166.3 MB, LEF 0.61 MB, netlists 13.7 / 24.7 MB, SPEF 86.6 MB a corner, six Liberty models of 27 kB (port slacks within 0.078 / 0.046 / 0.032 ns of the layout at slow / typ / fast), three SDC byte-identical to release 1.1's | 16 of 16 pass: GDS 169.7 MB, LEF 0.62 MB, netlists 14.8 / 25.5 MB, SPEF 90.4 MB a corner, six Liberty models of 27 kB (port slacks within 0.078 / 0.046 / 0.032 ns of the layout at slow / typ / fast), three SDC; netlists, models and SDC byte-identical to release 1.0's |
 
 The power by group of release 1.1 (run r25, from run r23's sign-off power
 files) and the sign-off power checks of releases 1.2 (run r30) and 1.3
-(run r33; the release run r34 gave the same figures) are given in the
+(run r36; the release run r38 gave the same figures) are given in the
 next table, in mW at the typical corner on the bench workload in beam
 mode.
 
-| Group | Release 1.1 (r25) | Release 1.2 (r30) | Release 1.3 (r33) |
+| Group | Release 1.1 (r25) | Release 1.2 (r30) | Release 1.3 (r36) |
 |---|---|---|---|
 | Clock network | 41.98 | 28.74 | 28.75 |
 | Registers | 26.02 | 26.02 | 26.22 |
@@ -163,7 +158,7 @@ The estimate (`make power_estimate`) gives 92.2 mW on release 1.1's final
 database with sign-off's typical parasitics, equal to sign-off's figure;
 it is not a sign-off figure.
 
-Release 1.3's thin margins against release 1.2's (run r33 against run
+Release 1.3's thin margins against release 1.2's (run r36 against run
 r30): beam setup at slow +0.169 ns (+0.194), standalone setup at slow
 +0.302 ns (+0.735), from rx_data[22] into the link's input register, the
 least hold at fast +0.027 ns in shift mode (+0.017) and +0.050 ns in beam
@@ -183,13 +178,13 @@ mode and corner, routing with repair at global route and an ECO in the
 routing session, the GDS with seal ring and fill, sign-off and releases
 1.0 (runs r17 and r18), 1.1 with ECO 1 (runs r23 and r24), 1.2 with the
 low-power clock tree (runs r30 and r31) and 1.3 with the lost-word count
-mended (runs r32 to r34), the final checks on the final layout's floorplan
-and scan targets, and the hand-off views of release 1.3's database
-(`make handoff`, 16 views read back). The landing checks (`make test`)
-passed on clean clones of 960e008 (15 of 15 steps, 1,633 s, beside run
-r32) and 176a439 (15 of 15, 1,813 s, beside run r33), which holds the
-mended final floorplan check of 2190e0e; the commits after 176a439 change
-only the README and the integration notes.
+mended and ECO 2 (runs r32 and r36), the stricter antenna deck on release
+1.3's GDS, the final checks on the final layout's floorplan and scan
+targets, and the hand-off views of release 1.3's database (`make
+handoff_1_3`, 16 views read back, run r37). The landing checks (`make
+test`) passed on clean clones of 928045a (15 of 15 steps, 1,723 s) and
+5fca123 (15 of 15, 2,121 s); the commits after 5fca123 change only the
+README, the documents and the run records.
 
 Open:
 
@@ -203,21 +198,11 @@ Open:
   synchronizer, whose registers sit on the receive tree and on clk_core's
   tree, both clocked by clk_local in shift mode. It passes, with the least
   margin of any check.
-* **Miss of the project's stricter antenna deck** (listed in
-  `signoff/pending`): on release 1.3's GDS one gate is over the rule of
-  200, at 200.7, input A of the scan-enable tree buffer fanout36793 (net
-  scan_enable_tree_0_1489_net), so `make check_antenna_strict` and with it
-  `make signoff` end with an error. The kit's deck, the sign-off's
-  antenna item and OpenROAD's check pass it, and the route's repair with a
-  5% margin added no diode on it. The planned mend is a diode beside the
-  gate, drawn on the routed database, with a sign-off of its own. Besides
-  it, 284 gate polygons lie between 150 and 200 (the next 199.9); the SRAM
-  inputs are at most 157.0 (release 1.2: 186.2).
 * A detailed route started in a new session on the routed database still
   does not leave the routing alone (run r22: 71 nets rerouted, the TAPER
   of 21 clock nets dropped, 193 spacing violations left), so a later ECO
   that needs the router must run inside the routing session or be drawn,
-  as ECO 1 is.
+  as ECOs 1 and 2 are.
 * Three mutants survive (28 of 30 and 19 of 20 caught); each is argued
   equivalent in the verification plan, section 12, and the tool still
   counts them.
@@ -256,14 +241,15 @@ Verilator, Icarus Verilog, KLayout and the IHP SG13G2 kit (`$PDK_ROOT`).
 | `make route` (or `make eco`) | global route with electrical repair, detailed route, then the ECO in the same session: extraction and timing of each mode and corner in sessions of their own, repair, reroute of the touched nets (`5_2_route.odb`, `5_3_eco.odb`) |
 | `make finish`, `make gds` | the final database and GDS with seal ring and fill in the build folder (`make gds_1_3` for release 1.3) |
 | `make unit_size` | the RTL synthesized with its hierarchy kept, logic cells by unit |
-| `make signoff` | release 1.3: builds its final database and GDS in `build/pearlite-1.3` from the netlist of `make synth`, runs `signoff run signoff/pearlite.toml --record`, `make final_checks_1_3` on its final database and the stricter antenna deck on its GDS |
+| `make signoff` | release 1.3: builds its final database and GDS in `build/pearlite-1.3` from the netlist of `make synth`, applies ECO 2 (`make eco2_1_3`: `7_eco2.odb`, `.def`, `.v`, `.gds` and parasitics), runs `signoff run signoff/pearlite.toml --record` on the ECO's views, `make final_checks_1_3` on the ECO's database and the stricter antenna deck on its GDS |
+| `make eco2_1_3`, `make check_eco2_cases_1_3` | ECO 2 on release 1.3's final database (`eco/eco2.mk`, `eco/jumpers.py`, `eco/eco2_jumpers.txt`), and the ECO script on a patch whose BEFORE text does not match, which must stop it |
 | `make cts_1_3`, `route_1_3`, `gds_1_3` | release 1.3's stages in `build/pearlite-1.3`, with the scripts of `flow/lowpower` (gated leaf buffers in the clk_core tree, SRAM input antenna models in the route, driver sizing for a miss in the route stage's ECO) |
 | `make power_estimate` | workload power of any stage's database (`ESTIMATE_DB`) with placement parasitics and the pin activity of an earlier sign-off run (`ESTIMATE_ACTIVITY`), for judging a change before routing |
 | `make power_breakdown` | a sign-off run's power by group, unit, clock-tree stage, register clock pins and clock-gate class, with clock-gating candidates for the RTL (`BREAKDOWN_FLAGS="--summary F"` or `"--compare F"` for before and after) |
 | `make final_checks` | the project's checks on a final layout (that of `build/pearlite` by default, `FINAL_DB` and `FINAL_SPEF` for another; `make final_checks_1_3` for release 1.3): the starting utilization on the placed database and every other floorplan and scan target on the final one (`make check_floorplan_final`: pads and SRAMs where the floorplan put them, halos, notch, pin sides, plain flip-flops only where `flow/scan_kept_out.txt` names them), TopMetal2 spacing, signal layers, clk_core skew, insertion and clock slew with the routed parasitics, scan shift through every chain, SRAM input hold, the slew and load margin of the nets into SRAM and pad inputs (a report), four-state reset |
 | `make check_antenna_strict` | the GDS (`STRICT_GDS`, from `STRICT_DB`) under a stricter copy of the kit's antenna deck made at run time from the kit's file, marking from 150 and failing over 200, with the SRAM pin named behind each marked SRAM gate (about 40 minutes on one thread) |
 | `make check_floorplan_final_cases`, `make check_antenna_gate_pins_cases` | the final floorplan check with one kept-out register left off the list, and the pin naming with a pin box taken out: each must fail |
-| `make handoff` | hand-off views of release 1.3's final database (GDS, LEF, Liberty and SPEF per corner, netlists, SDC per mode), each read back in the tool that uses it |
+| `make handoff` | hand-off views of release 1.3's database after ECO 2 (`make handoff_1_3`; GDS, LEF, Liberty and SPEF per corner, netlists, SDC per mode), each read back in the tool that uses it |
 | `signoff run signoff/pearlite.toml` | the full sign-off of release 1.3, the project's sign-off tool |
 
 The test command is `make test`, which `.ci/run` calls. It runs the
@@ -282,7 +268,11 @@ build folder without keys keeps a stage whose outputs are newer than all of
 its inputs, and `KEEP_BUILD=1` takes a restored build folder as built from
 the checkout by comparing only the dates of its own outputs. Because every
 key is checked on each run, `make -q` and `make -n` report every stage as
-out of date; `make --debug=b` shows what a run rebuilds.
+out of date; `make --debug=b` shows what a run rebuilds. Yosys writes
+the checkout's path into the netlist's src attributes, so a synthesis in
+a checkout at another path gives a netlist that differs in text; the
+placed database from it was the same byte for byte (run r32 against the
+landing checks).
 
 The specification keeps signals and clocks on Metal1 to Metal5 and uses
 TopMetal1 and TopMetal2 for the grid and the pad connections. The
@@ -305,7 +295,7 @@ with one signal wire added on TopMetal1.
 | `sdc/` | constraints of the modes beam, standalone and shift |
 | `flow/` | synthesis settings and the Tcl stages after synthesis, with the pin order and the registers kept out of the scan chains; `flow/lowpower/` the clock tree and route stages that release 1.2 introduced |
 | `scripts/` | the project's own checks and reports |
-| `signoff/` | sign-off configurations (release 1.3 as `pearlite`, their shared part, and those of releases 1.1 and 1.0, which run at their own commits) and the locked limits |
-| `eco/` | ECO 1 of release 1.1: the drawn change, its script, make rules, net report, pictures and the router probe, which run at commit 7bdb0b8 and are outside the build and CI since then |
+| `signoff/` | sign-off configurations (release 1.3 after ECO 2 as `pearlite`, their shared part, and those of releases 1.1 and 1.0, which run at their own commits) and the locked limits |
+| `eco/` | ECO 2 of release 1.3, in the build: its make rules, patch and script (`jumpers.py`); ECO 1 of release 1.1: the drawn change, its script, make rules, net report, pictures and the router probe, which run at commit 7bdb0b8 and are outside the build and CI since then |
 | `doc/` | specification, interface, integration notes, verification plan, design review |
 | `runs/` | run table and run records |
