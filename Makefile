@@ -83,6 +83,7 @@ LOWPOWER   = BUILD=$(BUILD_1_3) SYNTH_NETLIST=$(BUILD)/1_synth.v CTS_DB=$(BUILD_
              ROUTE_REPAIR_TCL=$(CURDIR)/flow/lowpower/route_eco.tcl
 
 .PHONY: cts_1_3 route_1_3 gds_1_3 eco2_1_3 final_checks_1_3 antenna_strict_1_3 check_eco2_cases_1_3
+.PHONY: pad_ring_drc_1_3
 .PHONY: power_estimate
 
 cts_1_3 route_1_3 gds_1_3: $(BUILD)/1_synth.v
@@ -104,6 +105,10 @@ final_checks_1_3: eco2_1_3
 
 antenna_strict_1_3: eco2_1_3
 	$(MAKE) $(LOWPOWER) check_antenna_strict STRICT_GDS=$(ECO2_1_3).gds STRICT_DB=$(ECO2_1_3).odb
+
+# The kit's DRC decks on the pad ring strips of the ECO's GDS
+pad_ring_drc_1_3: eco2_1_3
+	$(MAKE) $(LOWPOWER) check_pad_ring PAD_RING_DB=$(ECO2_1_3).odb PAD_RING_GDS=$(ECO2_1_3).gds
 
 ESTIMATE_DB       ?= $(BUILD_1_3)/4_3_repair.odb
 ESTIMATE_ACTIVITY ?= build/signoff/pearlite/activity/activity.tcl
@@ -150,14 +155,18 @@ SIGNOFF_FLAGS ?= --record
 signoff: signoff_1_3
 
 # The own checks run whatever the sign-off verdict, and the target fails
-# if either fails. The stricter deck runs beside the sign-off (one thread).
+# if either fails. The stricter deck (one thread) and the pad ring DRC
+# (four decks of two threads) run beside the sign-off.
 signoff_1_3: eco2_1_3
 	status=0; \
 	$(MAKE) antenna_strict_1_3 > $(BUILD_1_3)/antenna_strict.log 2>&1 & strict=$$!; \
+	$(MAKE) pad_ring_drc_1_3 > $(BUILD_1_3)/pad_ring_drc.log 2>&1 & pads=$$!; \
 	$(SIGNOFF) run signoff/pearlite.toml $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) final_checks_1_3 || status=1; \
 	wait $$strict || status=1; \
 	cat $(BUILD_1_3)/antenna_strict.log; \
+	wait $$pads || status=1; \
+	cat $(BUILD_1_3)/pad_ring_drc.log; \
 	exit $$status
 
 # The project's checks on a final layout, with the route stage's

@@ -586,6 +586,18 @@ The receive pads are packed around the northwest die corner and the
 transmit pads around the southeast corner, so each bus forms one short
 group. The pin order is a committed file that lists every slot.
 
+The kit's IOVdd pad cell has contacts at its right-hand edge (its own +x
+side, which faces the next slot up on every edge of this ring) that are
+closer than Cnt.b (0.18 um) to the contacts at the left-hand edge of an
+abutting IOVss, In, Vdd or Vss pad. An output pad or I/O filler on that
+side breaks no rule. In each IOVDD/IOVSS pair the IOVSS pad therefore
+takes the lower slot and the IOVDD pad the upper one, with an output pad
+or filler above it. On the west edge the slot above iovdd_1 is free
+(filler) and iovss_1 stands in slot 15, because the receive bus left no
+other free slot there. The kit's decks are run on the assembled ring
+(make check_pad_ring) and on the pad ring of the final GDS, since the
+sign-off DRC treats the kit's I/O cells as black boxes.
+
 8.3 Core shape and size
 -----------------------
 

@@ -249,6 +249,45 @@ check_antenna_gate_pins_cases:
 	grep '^FAIL  antenna_gate_pins: [0-9]* gates without a pin' $(CASES)/gate_pins_missing_box.log
 
 # ----------------------------------------------------------------------
+# Pad ring DRC
+# ----------------------------------------------------------------------
+
+# The sign-off DRC takes the kit's I/O cells as black boxes. This check
+# runs the kit's main deck and its extra rules on the pad ring alone
+# (scripts/check_pad_ring_drc.py): on the ring of PAD_RING_DB assembled
+# from the kit's cell layouts, or with PAD_RING_GDS on the strips of that
+# GDS between the die edge and the pad row's inner edge. A marker that the
+# kit cell also carries when checked alone is listed, and any other fails.
+PAD_RING_DB      ?= $(BUILD)/2_1_floorplan.odb
+PAD_RING_GDS     ?=
+PAD_RING_DIR     ?= $(BUILD)/reports/pad_ring_drc$(if $(PAD_RING_GDS),_gds)
+PAD_RING_THREADS ?= 2
+
+.PHONY: check_pad_ring check_pad_ring_cases
+
+check_pad_ring: $(PAD_RING_DB) $(PAD_RING_GDS)
+	mkdir -p $(PAD_RING_DIR)
+	$(PYTHON_ODB) scripts/pad_ring_cells.py $(PAD_RING_DB) $(PAD_RING_DIR)/cells.txt
+	$(PYTHON_EXE) scripts/check_pad_ring_drc.py --cells $(PAD_RING_DIR)/cells.txt --out $(PAD_RING_DIR) \
+		$(if $(PAD_RING_GDS),--gds $(PAD_RING_GDS) --top pearlite) --threads $(PAD_RING_THREADS)
+
+# The ring with iovdd_0 and iovss_0 in each other's place, so that the
+# IOVdd pad has the IOVss pad on its right, must fail on Cnt.b between
+# the two.
+check_pad_ring_cases: $(BUILD)/2_1_floorplan.odb
+	mkdir -p $(CASES)/pad_ring_swapped
+	$(PYTHON_ODB) scripts/pad_ring_cells.py $< $(CASES)/pad_ring_swapped/cells_floorplan.txt
+	awk '$$1 == "u_pad_iovdd_0" {$$2 = "sg13g2_IOPadIOVss"} $$1 == "u_pad_iovss_0" {$$2 = "sg13g2_IOPadIOVdd"} {print}' \
+		$(CASES)/pad_ring_swapped/cells_floorplan.txt > $(CASES)/pad_ring_swapped/cells.txt
+	test $$(diff $(CASES)/pad_ring_swapped/cells_floorplan.txt $(CASES)/pad_ring_swapped/cells.txt | grep -c '^>') -eq 2
+	if $(PYTHON_EXE) scripts/check_pad_ring_drc.py --cells $(CASES)/pad_ring_swapped/cells.txt \
+		--out $(CASES)/pad_ring_swapped --threads $(PAD_RING_THREADS) > $(CASES)/pad_ring_swapped.log 2>&1; \
+		then cat $(CASES)/pad_ring_swapped.log; exit 1; fi
+	grep -E "^FAIL  'Cnt.b' at .*: (u_pad_iovdd_0 u_pad_iovss_0|inside sg13g2_IOPadIOVdd.*)$$" \
+		$(CASES)/pad_ring_swapped.log | head -n 3
+	grep "^FAIL  pad_ring_drc: [0-9]* markers from the ring ('Cnt.b' [0-9]*);" $(CASES)/pad_ring_swapped.log
+
+# ----------------------------------------------------------------------
 # Checks on known bad inputs
 # ----------------------------------------------------------------------
 

@@ -19,8 +19,9 @@ rm -f "$LOGS"/*.status
 suite_start=$SECONDS
 
 # Steps in the order of the summary
-STEPS="function reset_x reset_x_cases synth floorplan place scan early floorplan_targets
-       signal_layers check_cases scan_shift scan_shift_cases stitched_targets stitched_cases"
+STEPS="function reset_x reset_x_cases synth floorplan pad_ring pad_ring_cases place scan early
+       floorplan_targets signal_layers check_cases scan_shift scan_shift_cases stitched_targets
+       stitched_cases"
 
 # One step: name, then the command. Steps run in lanes side by side, so
 # each leaves its result in a status file for the summary.
@@ -75,10 +76,20 @@ function_lane() {
 # in two lanes after it. The stages are keyed, so a later make only reads
 # the keys of the stages before.
 flow_lane() {
-    if ! { step synth make synth && step floorplan make floorplan && step place make place; }; then
+    if step synth make synth && step floorplan make floorplan; then
+        # The kit's decks on the pad ring, beside placement
+        {
+            step pad_ring       make check_pad_ring
+            step pad_ring_cases make check_pad_ring_cases
+        } &
+    else
+        blocked pad_ring pad_ring_cases
+    fi
+    if ! { [ -e "$LOGS/floorplan.status" ] && grep -q '^PASS' "$LOGS/floorplan.status" && step place make place; }; then
         for name in synth floorplan place; do
             [ -e "$LOGS/$name.status" ] || blocked "$name"
         done
+        wait
         blocked scan early floorplan_targets signal_layers check_cases scan_shift scan_shift_cases \
             stitched_targets stitched_cases
         return

@@ -49,6 +49,20 @@ to r38) and [runs/r14_release_1_3.rst](runs/r14_release_1_3.rst) (the
 layout, runs r32 to r34). Later commits change only the documents and run
 records, and commit runs/signoff.csv as run r36 wrote it.
 
+**The pad ring of release 1.3 breaks the kit's rules.** Release 1.3's
+GDS as run r36 signed it off has contacts closer than Cnt.b (0.18 um) at
+the five places where an IOVdd pad cell abuts the IOVss pad of its pair
+on its upper side (west slots 8 and 24, east slot 8, south slots 3 and
+24). The sign-off DRC treats the kit's I/O cells as black boxes and does
+not see it. Commit b717e61 mends the pin order (specification 8.2): in
+each pair the IOVSS pad takes the lower slot, and on the west edge
+iovss_1 moves to the free slot 15 with filler above iovdd_1. No signal or
+core supply pad moves. `make check_pad_ring` runs the kit's main deck and
+its extra rules on the pad ring (`scripts/check_pad_ring_drc.py`); on the
+old order it fails with 246 Cnt.b markers, and on the new one it finds no
+marker of a design rule. The layout with the mended ring has not yet been
+signed off: until then release 1.3's layout carries the fault.
+
 **Release 1.2** (power recovery) is made from commit d79a780, where `make
 signoff` builds it (run r30: SIGNOFF PASS `pearlite`, 78.98 mW against
 release 1.1's 92.23 mW; release run r31: SIGNOFF PASS). It kept release
@@ -188,6 +202,17 @@ README, the documents and the run records.
 
 Open:
 
+* The pad ring fault above: release 1.3's signed-off GDS breaks Cnt.b at
+  five IOVdd/IOVss junctions. The pin order is mended, and the layout
+  built with it is not yet signed off.
+* Every bond pad lies 8.14 um from the Activ of the I/O cells beside it,
+  against the kit's recommended Pad.d1R of 11.2 um (the same distance as
+  from the kit's bond pad to its own I/O cell, placed alone). The pad
+  ring DRC lists these four markers (one for each orientation) as a miss
+  of a recommended rule; the 80 um pad pitch of a ring whose transmit
+  zone fills every slot leaves no room to meet it. The kit cells' own
+  markers (recommended Pad.fR and Pad.kR, and Metal1 pin shapes off the
+  grid inside the I/O cells) are counted by the check and left to the kit.
 * The RTL candidates for a later release: 102 register banks on
   free-running clocks that change in under 2% of cycles, about 8.3 mW by
   estimate, are listed in the power breakdown of release 1.1
@@ -232,7 +257,7 @@ Verilator, Icarus Verilog, KLayout and the IHP SG13G2 kit (`$PDK_ROOT`).
 
 | Command | What it does |
 |---|---|
-| `make test` | the landing checks: lock, design, bench, coverage and mutants; synthesis, floorplan, placement and scan stitching; the early sign-off run on the stitched database; the floorplan and scan target checks on the placed and on the stitched database, the signal layers, the scan shift and reset checks, and the project's checks on their bad inputs (15 steps) |
+| `make test` | the landing checks: lock, design, bench, coverage and mutants; synthesis, floorplan, placement and scan stitching; the early sign-off run on the stitched database; the floorplan and scan target checks on the placed and on the stitched database, the signal layers, the scan shift and reset checks, the pad ring DRC on the floorplan database, and the project's checks on their bad inputs (17 steps) |
 | `make synth` | ORFS synthesis to `build/pearlite/1_synth.v` |
 | `make floorplan`, `make place` | own Tcl stages to `build/pearlite/3_place.odb` |
 | `make place_timing` | ideal-clock timing of the placed database in each mode |
@@ -248,6 +273,8 @@ Verilator, Icarus Verilog, KLayout and the IHP SG13G2 kit (`$PDK_ROOT`).
 | `make power_breakdown` | a sign-off run's power by group, unit, clock-tree stage, register clock pins and clock-gate class, with clock-gating candidates for the RTL (`BREAKDOWN_FLAGS="--summary F"` or `"--compare F"` for before and after) |
 | `make final_checks` | the project's checks on a final layout (that of `build/pearlite` by default, `FINAL_DB` and `FINAL_SPEF` for another; `make final_checks_1_3` for release 1.3): the starting utilization on the placed database and every other floorplan and scan target on the final one (`make check_floorplan_final`: pads and SRAMs where the floorplan put them, halos, notch, pin sides, plain flip-flops only where `flow/scan_kept_out.txt` names them), TopMetal2 spacing, signal layers, clk_core skew, insertion and clock slew with the routed parasitics, scan shift through every chain, SRAM input hold, the slew and load margin of the nets into SRAM and pad inputs (a report), four-state reset |
 | `make check_antenna_strict` | the GDS (`STRICT_GDS`, from `STRICT_DB`) under a stricter copy of the kit's antenna deck made at run time from the kit's file, marking from 150 and failing over 200, with the SRAM pin named behind each marked SRAM gate (about 40 minutes on one thread) |
+| `make check_pad_ring` | the kit's main DRC deck and its extra rules (`sg13g2_maximal.drc`) on the pad ring (`scripts/check_pad_ring_drc.py`): the ring of `PAD_RING_DB` (the floorplan database by default) assembled from the kit's cell layouts, or with `PAD_RING_GDS` the strips of that GDS between the die edge and the pad row's inner edge (`make pad_ring_drc_1_3` on the ECO's GDS, run by `make signoff`). A marker that the same kit cell, with its bond pad, also carries when checked alone is listed as the cell's own; a marker of a rule that the kit's deck calls recommended is listed as a miss; any other fails |
+| `make check_pad_ring_cases` | the pad ring check on the ring with iovdd_0 and iovss_0 in each other's place, which must fail on Cnt.b |
 | `make check_floorplan_final_cases`, `make check_antenna_gate_pins_cases` | the final floorplan check with one kept-out register left off the list, and the pin naming with a pin box taken out: each must fail |
 | `make handoff` | hand-off views of release 1.3's database after ECO 2 (`make handoff_1_3`; GDS, LEF, Liberty and SPEF per corner, netlists, SDC per mode), each read back in the tool that uses it |
 | `signoff run signoff/pearlite.toml` | the full sign-off of release 1.3, the project's sign-off tool |
