@@ -12,8 +12,9 @@
 #   - without --gds, on the ring assembled from the kit's cell layouts at
 #     the places of RING.txt (scripts/pad_ring_cells.py on a database);
 #   - with --gds, on the strips of the chip's GDS between the die edge and
-#     the pad row's inner edge, with the seal ring, the fill and the
-#     wires that reach the pads.
+#     the pad row's inner edge: every instance and shape of the top cell
+#     that overlaps a strip, whole (the pads, seal ring, fill and the
+#     wires that reach the pads).
 # Density is left to the sign-off: a strip has no meaning for it.
 #
 # Every marker fails the check, except one that the same kit cell, with
@@ -147,12 +148,27 @@ def clipped_ring(gds, top_name, units, path):
         kdb.DBox(outline.left, y_in0, x_in0, y_in1),
         kdb.DBox(x_in1, y_in0, outline.right, y_in1),
     ]
+    # Shapes and instances are taken whole where they overlap a strip: a
+    # cut would leave slivers of the wires that run along the strip's
+    # inner edge, and clipped copies of the kit's cells under new names.
     clip = layout.create_cell("pad_ring_clip")
+    seen_insts = set()
+    seen_shapes = set()
     for strip in strips:
-        index = layout.clip(top.cell_index(), strip.to_itype(layout.dbu))
-        clip.insert(kdb.CellInstArray(index, kdb.Trans()))
+        for inst in top.each_overlapping_inst(strip):
+            key = (inst.cell_index, str(inst.cell_inst))
+            if key not in seen_insts:
+                seen_insts.add(key)
+                clip.insert(inst.cell_inst)
+        for layer in layout.layer_indexes():
+            for shape in top.shapes(layer).each_overlapping(strip):
+                key = (layer, str(shape))
+                if key not in seen_shapes:
+                    seen_shapes.add(key)
+                    clip.shapes(layer).insert(shape)
     write_top(layout, clip, path)
-    print("pad_ring_drc: strips " + "; ".join(s.to_s() for s in strips))
+    print(f"pad_ring_drc: strips " + "; ".join(s.to_s() for s in strips)
+          + f": {len(seen_insts)} instances and {len(seen_shapes)} shapes of {top_name} overlap them")
     return "pad_ring_clip"
 
 
