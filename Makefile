@@ -69,7 +69,9 @@ include eco/eco2.mk
 # Release 1.3
 # ----------------------------------------------------------------------
 
-# Release 1.3 is built in a folder of its own from the netlist in
+# Release 1.4 is release 1.3 with the I/O supply pads reordered
+# (flow/pin_order.txt), built by the same targets, in the same folder and
+# with the same ECO 2. Release 1.3 is built in a folder of its own from the netlist in
 # $(BUILD), with the low-power clock tree and the stricter SRAM antenna
 # models of flow/lowpower. Each target here runs the stage rules above in
 # that folder. CTS_DB is named, because this make exports its own. make
@@ -140,11 +142,13 @@ power_breakdown:
 # Sign-off
 # ----------------------------------------------------------------------
 
-# make signoff builds release 1.3 in its own folder with ECO 2, and runs
+# make signoff builds release 1.4 (release 1.3's flow with the mended pad
+# ring order) in its own folder with ECO 2, and runs
 # the ECO's configuration (signoff/pearlite.toml), the
-# project's own checks on its database and the stricter antenna deck on
-# its GDS. The sign-off verdict decides, and the own checks stand beside
-# it. Releases 1.0 to 1.2, and release 1.3's layout before ECO 2, are made
+# project's own checks on its database, and the stricter antenna deck and
+# the kit's DRC decks on the pad ring of its GDS. The sign-off verdict
+# decides, and the own checks stand beside it. Releases 1.0 to 1.3, and
+# release 1.3's layout before ECO 2, are made
 # and signed off by make signoff at the commits that the README names
 # (ECO 1 and its configuration stay in eco/ and signoff/).
 SIGNOFF       ?= signoff

@@ -12,9 +12,38 @@ flat level, `pearlite`, with its pad ring: a 3,200 um square die whose
 L-shaped core leaves the northeast quarter to the front-end group's dose and
 temperature monitor, about 55,000 logic cells and eight SRAMs.
 
-![Routed layout of release 1.3](doc/images/layout.png)
+![Routed layout of release 1.4](doc/images/layout.png)
 
-**Release 1.3** (lost-word count) is made from commit 5fca123. It mends
+**Release 1.4** (pad ring) is release 1.3 with its I/O supply pads
+reordered, made from commit a1de6b5 (not yet signed off). Release 1.3's GDS has contacts
+closer than the kit's Cnt.b (0.18 um) at the five places where an IOVdd
+pad cell abuts the IOVss pad of its pair on its upper side (west slots 8
+and 24, east slot 8, south slots 3 and 24), which the sign-off's DRC does
+not see, because it treats the kit's I/O cells as black boxes. Commit
+b717e61 mends the pin order (specification 8.2): in each pair the IOVSS
+pad takes the lower slot, with an output pad or I/O filler above the
+IOVDD pad, and on the west edge iovss_1 moves to the free slot 15 with
+filler above iovdd_1. No signal or core supply pad moves.
+`make check_pad_ring` (commits 854e32e and a1de6b5) runs the kit's main
+deck and its extra rules on the pad ring: on release 1.3's order it fails
+with 246 Cnt.b markers, and on the new one it finds no marker of a design
+rule; CI runs it on the floorplan with a case that must fail.
+`make gds_1_3` from a clean checkout of b717e61 into an empty build
+folder (run r39, eight threads, 1 hour 32 minutes) built the layout from
+the RTL; its route stage gave run r32's diodes, timing and ECO figures,
+and ECO 2 (`eco/eco2.mk`) found its net's routing as before and applied.
+`make signoff` at 854e32e on run r39's build folder (run r40) was still
+running at this commit: release 1.4 is not yet signed off.
+`make pad_ring_drc_1_3` at a1de6b5 on the ECO's GDS (run r42) found no
+marker of a design rule in the pad ring strips (4 markers of the
+recommended Pad.d1R listed as misses, 1,760 markers the kit cells' own).
+`make handoff_1_3` built and read back the 16 hand-off views (run r41).
+Record: [runs/r16_pad_ring.rst](runs/r16_pad_ring.rst). Later commits
+change only the documents and run records.
+
+**Release 1.3** (lost-word count) has the pad ring fault described
+above and is replaced by release 1.4, which keeps its RTL, netlist and
+flow. It is made from commit 5fca123 and mends
 the link receiver's count of words lost on the full link FIFO: every loss
 now reaches LINK_LOST within six core cycles, also after clk_core has been
 stopped, so that a counter clear clears only the losses before it and a
@@ -48,20 +77,6 @@ back the 16 hand-off views of the ECO's database (run r37). Records:
 to r38) and [runs/r14_release_1_3.rst](runs/r14_release_1_3.rst) (the
 layout, runs r32 to r34). Later commits change only the documents and run
 records, and commit runs/signoff.csv as run r36 wrote it.
-
-**The pad ring of release 1.3 breaks the kit's rules.** Release 1.3's
-GDS as run r36 signed it off has contacts closer than Cnt.b (0.18 um) at
-the five places where an IOVdd pad cell abuts the IOVss pad of its pair
-on its upper side (west slots 8 and 24, east slot 8, south slots 3 and
-24). The sign-off DRC treats the kit's I/O cells as black boxes and does
-not see it. Commit b717e61 mends the pin order (specification 8.2): in
-each pair the IOVSS pad takes the lower slot, and on the west edge
-iovss_1 moves to the free slot 15 with filler above iovdd_1. No signal or
-core supply pad moves. `make check_pad_ring` runs the kit's main deck and
-its extra rules on the pad ring (`scripts/check_pad_ring_drc.py`); on the
-old order it fails with 246 Cnt.b markers, and on the new one it finds no
-marker of a design rule. The layout with the mended ring has not yet been
-signed off: until then release 1.3's layout carries the fault.
 
 **Release 1.2** (power recovery) is made from commit d79a780, where `make
 signoff` builds it (run r30: SIGNOFF PASS `pearlite`, 78.98 mW against
@@ -266,7 +281,7 @@ Verilator, Icarus Verilog, KLayout and the IHP SG13G2 kit (`$PDK_ROOT`).
 | `make route` (or `make eco`) | global route with electrical repair, detailed route, then the ECO in the same session: extraction and timing of each mode and corner in sessions of their own, repair, reroute of the touched nets (`5_2_route.odb`, `5_3_eco.odb`) |
 | `make finish`, `make gds` | the final database and GDS with seal ring and fill in the build folder (`make gds_1_3` for release 1.3) |
 | `make unit_size` | the RTL synthesized with its hierarchy kept, logic cells by unit |
-| `make signoff` | release 1.3: builds its final database and GDS in `build/pearlite-1.3` from the netlist of `make synth`, applies ECO 2 (`make eco2_1_3`: `7_eco2.odb`, `.def`, `.v`, `.gds` and parasitics), runs `signoff run signoff/pearlite.toml --record` on the ECO's views, `make final_checks_1_3` on the ECO's database and the stricter antenna deck on its GDS |
+| `make signoff` | release 1.4 (the targets keep release 1.3's names, `*_1_3`, and its folder): builds its final database and GDS in `build/pearlite-1.3` from the netlist of `make synth`, applies ECO 2 (`make eco2_1_3`: `7_eco2.odb`, `.def`, `.v`, `.gds` and parasitics), runs `signoff run signoff/pearlite.toml --record` on the ECO's views, `make final_checks_1_3` on the ECO's database, and the stricter antenna deck and the pad ring DRC (`make pad_ring_drc_1_3`) on its GDS |
 | `make eco2_1_3`, `make check_eco2_cases_1_3` | ECO 2 on release 1.3's final database (`eco/eco2.mk`, `eco/jumpers.py`, `eco/eco2_jumpers.txt`), and the ECO script on a patch whose BEFORE text does not match, which must stop it |
 | `make cts_1_3`, `route_1_3`, `gds_1_3` | release 1.3's stages in `build/pearlite-1.3`, with the scripts of `flow/lowpower` (gated leaf buffers in the clk_core tree, SRAM input antenna models in the route, driver sizing for a miss in the route stage's ECO) |
 | `make power_estimate` | workload power of any stage's database (`ESTIMATE_DB`) with placement parasitics and the pin activity of an earlier sign-off run (`ESTIMATE_ACTIVITY`), for judging a change before routing |
