@@ -93,10 +93,127 @@ which the sign-off also notes and does not count), Pad.kR (TopVia2 under
 the bond pad, in the kit's bond pad) and Metal1 pin shapes off the 5 nm
 grid inside the I/O cells.
 
-3 Runs r39 to r43
+3 Run r39: the layout from the RTL
+==================================
+
+Run r39 was ``make gds_1_3 THREADS=8`` in a fresh clone of commit b717e61
+with an empty build folder, from 16:34 to 18:06 on 28 December 2026 (1
+hour 32 minutes). The clone stood at the path of run r32's checkout,
+whose path Yosys writes into the netlist's src attributes. The route
+stage's figures equal run r32's (record r14_release_1_3.rst, section 2):
+80 diodes from the antenna repair and none from the margin repair, 0
+detailed-route violations, and the same timing and ECO lines:
+
+::
+
+    routed   beam_slow              0.169     0.136        0        0
+    routed   shift_fast             2.997    -0.062        0       21
+    ECO: 24 hold endpoints under 0.05 ns, 24 delay cells, 0 left for lack of setup slack:
+    ECO: 24 cells added, 0 resized or moved, 48 nets touched, 0 wires removed
+    Routed DRC violations after the ECO: 0
+    eco      beam_slow              0.169     0.148        0        0
+    eco      shift_fast             2.997     0.027        0        0
+
+The route stage's design area is 2,327,729 um2, as in run r32.
+
+4 Run r40: make signoff
+=======================
+
+Run r40 was ``make signoff THREADS=8`` in run r39's clone, brought to
+commit 854e32e with no local change (run r39's finish stage had rewritten
+doc/images/layout.png there), on run r39's build folder, from 18:07 to 20:00, with the locked limits
+beside the clone, so the lock was judged. It rebuilt no stage. ECO 2
+applied to run r39's final database as to run r32's:
+
+::
+
+    eco2: 1 nets redrawn of 84585; every other net's routing equals the start DEF's
+
+The sign-off's lines were:
+
+::
+
+    PASS  lock         3 of 3 items passed, 0 s
+    PASS  frozen       17 of 17 items passed, 534 s
+    PASS  electrical   28 of 28 items passed, 263 s
+    PASS  slack        78 of 78 items passed, 283 s
+    PASS  clocks       30 of 30 items passed, 462 s
+    PASS  lvs          22 of 22 items passed, 2857 s
+    PASS  drc          3 of 3 items passed, 5870 s
+    PASS  goals        10 of 10 items passed, 0 s
+    N/A   record       17 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS pearlite: 30 passed; not applicable: rebuilt, levels, faults, record
+
+The other groups (design, bench, placement, size, structure, antenna,
+coverage, equiv, parasitics, corners, mutants, crossings, macros,
+constrained, exceptions, sdc, routing, rtl, power, gatesim, ir) passed
+too; the run's report.json lists every item. The figures equal run r36's: beam
+setup +0.168898 / +2.259 / +3.047 ns, standalone +0.302 / +2.209 / +2.997
+ns, shift +1.629 / +2.492 / +2.997 ns; hold +0.148 / +0.088 / +0.050 ns
+in beam mode and +0.027 ns in shift mode at fast; 54,002 logic cells;
+IR drop 0.526% at worst; clock network 28.75 mW. Power is 78.5001 mW
+(run r36: 78.4997) and the wire length 4,631,326 um (run r36's record:
+4.63132e+06); what makes these differ in the fifth digit was not looked
+into. runs/signoff.csv holds the figures as run r40 wrote them.
+
+Every own check of make final_checks_1_3 passed on the ECO's database:
+utilization 54.0% placed, 12,637 scan flops and 17 kept out by name, 176
+SRAMs and pad cells in place (the pad places are those of the new pin
+order, which the check reads), TopMetal2 spacing, signal layers up to
+Metal5, clk_core insertion 3.216 / 1.373 ns and skew 0.481 / 0.198 ns,
+clock slew, scan shift through 4 chains, SRAM hold +0.050 ns, SRAM slew
+margin +0.080 ns and the four-state reset. The stricter antenna deck
+passed: 282 gate polygons from 150, 0 over 200, the highest 199.9.
+
+make signoff itself ended with Error 2, for its pad ring DRC alone. That
+job ran the script of 854e32e, which clipped the strips and read slivers
+of wires at the cut (section 5); it was stopped at 18:19, to free the
+machine, once the same script had failed on the same cut in run r39's
+6_seal.gds. Run r42 ran the mended check on the same GDS.
+
+5 Runs r41 to r43
 =================
 
-Run r39 (make gds_1_3 at b717e61, empty build folder), run r40 (make
-signoff at 854e32e on run r39's build folder), run r41 (make handoff_1_3),
-run r42 (make pad_ring_drc_1_3 at a1de6b5) and run r43 (signoff run
---release) are written up in the sections that follow as each ends.
+Run r41 was ``make handoff_1_3`` in the same clone at 854e32e, from
+18:14 to 18:24: 0 of 16 views failed the readback. The model's port
+slacks and the readback figures equal run r37's (integration notes,
+section 8.8).
+
+The first version of the pad ring DRC on a GDS (854e32e) clipped the
+GDS's top cell at the strips' edges. On run r39's 6_seal.gds it failed
+with M3.a 4 and M4.d 1 at y = 319.7 to 319.97 um, slivers of wires that
+run along the pad row's inner edge, and with 12 metal1_pin_Offgrid
+markers in clipped copies of the I/O cells' clamp cells, whose new names
+no longer matched the reference. Commit a1de6b5 takes every shape and
+instance that overlaps a strip whole instead. Run r42 was ``make
+pad_ring_drc_1_3`` in a fresh clone of a1de6b5 on run r39's build folder
+(18:37 to 18:52); it rebuilt nothing:
+
+::
+
+    pad_ring_drc: strips (0,0;3200,320); (0,2880;3200,3200); (0,320;320,2880); (2880,320;3200,2880):
+                  2045 instances and 11203 shapes of pearlite overlap them
+    PASS  pad_ring_drc: no marker of a design rule from the ring; 4 markers of recommended rules
+          from the ring listed as misses; 1760 markers are the kit cells' own ('Pad.fR_M2' 673,
+          'Pad.fR_M3' 89, 'Pad.fR_M4' 89, 'Pad.fR_M5' 89, 'Pad.fR_TM1' 89, 'Pad.fR_TM2' 119,
+          'Pad.kR' 576, metal1_pin_Offgrid 36)
+
+The strips hold the seal ring, the fill between it and the pads, the
+bond pads, the pad cells and the wires that reach them.
+
+Run r43 was ``signoff run signoff/pearlite.toml --release --out
+build/signoff/release -j 4`` in the same clone, from 18:59 to 19:57:
+
+::
+
+    PASS  drc          3 of 3 items passed, 2263 s
+    PASS  lvs          22 of 22 items passed, 3543 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS pearlite: 31 passed; not applicable: rebuilt, levels, faults
+
+Its record item compared with runs/signoff.csv as run r36 had written it.
+The release bars leave out the kit's extra rules on a design of over
+10,000 cells; run r40 ran them.
+
+The landing checks (bash .ci/run on clean clones) passed 17 of 17 steps
+at 854e32e (1,331 s) and at a1de6b5 (1,391 s).

@@ -52,6 +52,11 @@ r35   928045a  ECO 2 trial       --       --        --       --        0      2,
 r36   5fca123  whole sign-off    0.169    0.000     0.148    --        0      2,327,729   r15_eco2.rst
 r37   928045a  hand-off          --       --        --       --        --     --          r15_eco2.rst
 r38   5fca123  release run       0.169    0.000     0.148    --        0      2,327,729   r15_eco2.rst
+r39   b717e61  GDS               --       --        --       0         0      2,327,729   r16_pad_ring.rst
+r40   854e32e  whole sign-off    0.169    0.000     0.148    --        0      2,327,729   r16_pad_ring.rst
+r41   854e32e  hand-off          --       --        --       --        --     --          r16_pad_ring.rst
+r42   a1de6b5  pad ring DRC      --       --        --       --        --     --          r16_pad_ring.rst
+r43   a1de6b5  release run       0.169    0.000     0.148    --        0      2,327,729   r16_pad_ring.rst
 ====  =======  ================  =======  ========  =======  ========  =====  ==========  =========================
 
 From r10 on, slacks are sign-off's, with extracted parasitics; its DRC
@@ -91,9 +96,16 @@ the frozen check; run r36 is ``make signoff`` from a clean checkout of
 5fca123 on run r32's build folder, where a first start of the same
 target at 928045a, stopped for the configuration's name, had built the
 ECO's views; run r37 is ``make handoff_1_3`` on the ECO's database and
-run r38 the sign-off with the release bars on it. Run r32's area is the
+run r38 the sign-off with the release bars on it. Run r39 is ``make gds_1_3``
+from a clean checkout of b717e61 (the mended pad ring order) into an
+empty build folder; its route stage gave run r32's figures. Run r40 is
+``make signoff`` at 854e32e (run r39's clone, brought to that commit) on
+run r39's build folder, which applied ECO 2 and signed off release 1.4; run r41 is
+``make handoff_1_3`` on the ECO's database; run r42 is ``make
+pad_ring_drc_1_3`` from a fresh clone of a1de6b5 on the same folder;
+run r43 is the sign-off with the release bars on the same database. Run r32's area is the
 route stage's design area after its ECO, which ECO 2 leaves unchanged. For runs r21
-to r24 and r35 to r38 the overflow column is empty because ECOs 1 and 2
+to r24, r35 to r38, r40 and r43 the overflow column is empty because ECOs 1 and 2
 run no router, and the DRC column is the sign-off's router_violations
 figure. Runs r14 and r16
 are timed in the route stage's own session for each mode and corner, which

@@ -11,11 +11,11 @@ pearlite,exceptions,34
 pearlite,hold_slack_ns,0.027275
 pearlite,max_delays_ns,8.474
 pearlite,period_ns,8.474
-pearlite,power_mw,78.4997
+pearlite,power_mw,78.5001
 pearlite,setup_slack_ns,0.168898
 pearlite,synth_cells,111490
 pearlite,timed_endpoints,104812
-pearlite,wire_length_um,4.63132e+06
+pearlite,wire_length_um,4.63133e+06
 pearlite-eco1,bench_crossing_interval_cycles,2
 pearlite-eco1,bench_link_accept_pct,100
 pearlite-eco1,bench_workload_end_ns,137203

@@ -15,7 +15,7 @@ temperature monitor, about 55,000 logic cells and eight SRAMs.
 ![Routed layout of release 1.4](doc/images/layout.png)
 
 **Release 1.4** (pad ring) is release 1.3 with its I/O supply pads
-reordered, made from commit a1de6b5 (not yet signed off). Release 1.3's GDS has contacts
+reordered, made from commit a1de6b5. Release 1.3's GDS has contacts
 closer than the kit's Cnt.b (0.18 um) at the five places where an IOVdd
 pad cell abuts the IOVss pad of its pair on its upper side (west slots 8
 and 24, east slot 8, south slots 3 and 24), which the sign-off's DRC does
@@ -32,13 +32,24 @@ rule; CI runs it on the floorplan with a case that must fail.
 folder (run r39, eight threads, 1 hour 32 minutes) built the layout from
 the RTL; its route stage gave run r32's diodes, timing and ECO figures,
 and ECO 2 (`eco/eco2.mk`) found its net's routing as before and applied.
-`make signoff` at 854e32e on run r39's build folder (run r40) was still
-running at this commit: release 1.4 is not yet signed off.
+`make signoff` at 854e32e on run r39's build folder (run r40) judged the
+ECO's views with `signoff/pearlite.toml`: **SIGNOFF PASS** `pearlite`, 30
+checks passed (lock 3 of 3, frozen 17 of 17, slack 78 of 78, clocks 30 of
+30, electrical 28 of 28, goals 10 of 10, kit DRC 3 of 3 with its extra
+rules, LVS 22 of 22), with run r36's figures: **78.50 mW** on the bench
+workload, beam setup +0.169 ns and the least hold +0.027 ns (shift mode,
+fast). Its final checks and the stricter antenna deck passed (no gate
+over 200, the highest 199.9). make signoff ended with an error for its
+pad ring DRC alone, which ran the first version of the check (it clipped
+wires at the strips' edges) and was stopped.
 `make pad_ring_drc_1_3` at a1de6b5 on the ECO's GDS (run r42) found no
 marker of a design rule in the pad ring strips (4 markers of the
 recommended Pad.d1R listed as misses, 1,760 markers the kit cells' own).
-`make handoff_1_3` built and read back the 16 hand-off views (run r41).
-Record: [runs/r16_pad_ring.rst](runs/r16_pad_ring.rst). Later commits
+`make handoff_1_3` built and read back the 16 hand-off views (run r41),
+and `signoff run signoff/pearlite.toml --release` at a1de6b5 (run r43)
+ended **SIGNOFF PASS** with the release bars (31 passed, record 19 of 19).
+The landing checks passed 17 of 17 steps on clean clones of 854e32e
+(1,331 s) and a1de6b5 (1,391 s). Record: [runs/r16_pad_ring.rst](runs/r16_pad_ring.rst). Later commits
 change only the documents and run records.
 
 **Release 1.3** (lost-word count) has the pad ring fault described
@@ -112,10 +123,13 @@ runs/r10_eco1.rst has close-ups of each ECO net.
 
 ## Targets and results
 
-Every figure of release 1.3 comes from run r36 (`make signoff` from a
-clean checkout of 5fca123 on the build folder of run r32, which built the
-layout at 2d29217; ECO 2 applied), unless its row names another run; its
-record is [runs/r15_eco2.rst](runs/r15_eco2.rst). Every figure of release 1.2
+Every figure of release 1.4 comes from run r40 (`make signoff` at
+854e32e on the build folder of run r39, which built the layout at
+b717e61; ECO 2 applied), unless its row names another run; its record is
+[runs/r16_pad_ring.rst](runs/r16_pad_ring.rst). Release 1.3's sign-off,
+run r36 (record [runs/r15_eco2.rst](runs/r15_eco2.rst)), gave the same
+figures to the digits shown, but for the pad ring, which it did not
+check. Every figure of release 1.2
 comes from run r30 (`make signoff` from a clean checkout of d79a780), and
 of release 1.1 from run r23 (`make signoff` from a clean checkout of
 7bdb0b8, ECO 1 included), unless its row names another run; release 1.0's
@@ -128,7 +142,7 @@ slow corner (1.08 V, 125 C) with maximum RC (extracted capacitance times
 1.12) and the fast corner with minimum RC, with 5% OCV and the mode's
 uncertainty. The flow is deterministic at a fixed thread count.
 
-| Target | Limit | r36, 5fca123 (sign-off of run r32's layout with ECO 2, release 1.3) | r30, d79a780 (whole run, release 1.2) | r23, 7bdb0b8 (whole run with ECO 1, release 1.1) |
+| Target | Limit | r40, 854e32e (sign-off of run r39's layout with ECO 2, release 1.4) | r30, d79a780 (whole run, release 1.2) | r23, 7bdb0b8 (whole run with ECO 1, release 1.1) |
 | --- | --- | --- | --- | --- |
 | Frozen against the final database before the ECO (sign-off of ECO 2 and of ECO 1) | unchanged | 17 of 17: logic, ports, pins, pin order, outline, clock tree, base layers, and Metal1 to Via3, TopVia1, TopMetal1, TopVia2, TopMetal2; cells added, removed, resized, moved 0; nets rerouted 1 (goal at most 1) | not applicable: a new layout from release 1.1's netlist (the configuration freezes nothing) | 15 of 15: logic, ports, pins, pin order, outline, clock tree, base layers, and Metal1, Via1, Via4, Metal5, TopVia1, TopMetal1, TopVia2, TopMetal2; cells added, removed, resized, moved 0; nets rerouted 3 (goal at most 3) |
 | Beam mode setup, clk_core 118 MHz, slow / typical / fast | WNS >= 0 | +0.169 / +2.259 / +3.047 ns, TNS 0 | +0.194 / +2.506 / +3.146 ns, TNS 0 | +0.085 / +2.534 / +3.147 ns, TNS 0 |
@@ -146,7 +160,8 @@ uncertainty. The flow is deterministic at a fixed thread count.
 | Slew margin, nets into SRAM and pad inputs (report) | > 0 | +0.080 ns (quadrant 3 slew SRAM A_DIN[10]), pads +2.127 ns | +0.066 ns (quadrant 2 slew SRAM A_DIN[2]), pads +2.077 ns | +0.025 ns (quadrant 3 ring SRAM B_ADDR[0]), pads +2.078 ns |
 | Signal layers (own check, final database) | Metal1 to Metal5 | Metal5 highest; 69 ports above it, all on bond pads (84,489 routed nets) | Metal5 highest; 69 ports above it, all on bond pads (84,981 routed nets) | Metal5 highest; 69 ports above it, all on bond pads (87,045 routed nets) |
 | Static IR drop per rail | 3% | VDD 0.410%, VSS 0.526% | VDD 0.418%, VSS 0.474% | VDD 0.474%, VSS 0.486% |
-| Router DRC, antenna, overflow after the route stage's ECO; ECO 1 or 2 | 0 | 0, 0, 0 (route stage of run r32); ECO 2 runs no router: 1 net drawn, OpenROAD antenna check 0 | 0, 0, 0 (route stage); no ECO 1 | 0, 0, 0 (route stage, equal to run r17's); ECO 1 runs no router: 3 nets drawn, OpenROAD antenna check 0 |
+| Router DRC, antenna, overflow after the route stage's ECO; ECO 1 or 2 | 0 | 0, 0, 0 (route stage of run r39); ECO 2 runs no router: 1 net drawn, OpenROAD antenna check 0 | 0, 0, 0 (route stage); no ECO 1 | 0, 0, 0 (route stage, equal to run r17's); ECO 1 runs no router: 3 nets drawn, OpenROAD antenna check 0 |
+| Kit DRC on the pad ring (own check, `make check_pad_ring`; run r42 on the ECO's GDS) | clean | no marker of a design rule; 4 of the recommended Pad.d1R (bond pad 8.14 um from the Activ of the I/O cells beside it, against 11.2 um) listed as misses; 1,760 markers the kit cells' own |  |  |
 | Kit DRC on the GDS | clean | pass (3 of 3, with the extra rules) | pass (3 of 3, with the extra rules) | pass (3 of 3) |
 | Antenna ratio by the stricter deck (own check, `make check_antenna_strict`, marks from 150) | 200 (rule) | no gate over 200 (highest 199.9); SRAM inputs at most 157.0 (quadrant 3 slew SRAM A_DIN[5]); 282 gate polygons from 150 up | no gate over 200 with no drawn change; SRAM inputs at most 186.2 (quadrant 0 ring SRAM A_ADDR[6]); 249 gate polygons from 150 up (highest 199.1) | no gate over 200; SRAM inputs at most 171.2 (quadrant 2 slew SRAM A_ADDR[1]); 297 gate polygons from 150 up, 291 of them standard cells (highest 199.6) |
 | LVS of the GDS | clean | pass (22 of 22) | pass (22 of 22) | pass (22 of 22) |
@@ -166,11 +181,12 @@ uncertainty. The flow is deterministic at a fixed thread count.
 | Logic cells by unit, hierarchy kept, CROSS_DEPTH 6 (make unit_size, RTL of 4181fd8) | corrected plan 55,300 |  |  | 60,206: quadrants 4 x 12,510 (crossing match 5,617 each), rest of the core 10,166 |
 | Logic cells, final netlist (sign-off count) |  | 54,002 | 54,616 | 54,616 |
 | Power, bench workload, typical | 83.0 mW (release 1.2's goal) | **78.50 mW** (clock network 28.75) | **78.98 mW** (clock network 28.74) | 92.2 mW (clock network 42.0) |
-| Hand-off views built and read back (make handoff; run r37 for release 1.3) | 16 views | 16 of 16 pass: GDS 165.9 MB, LEF 0.60 MB, netlists 13.7 / 24.6 MB, SPEF 86.7 MB a corner, six Liberty models of 27 kB (port slacks within 0.082 / 0.048 / 0.034 ns of the layout at slow / typ / fast), three SDC byte-identical to release 1.2's; against the layout before ECO 2 only the GDS, the SPEF and the order of two arcs in the fast models changed | 16 of 16 pass: GDS 166.3 MB, LEF 0.61 MB, netlists 13.7 / 24.7 MB, SPEF 86.6 MB a corner, six Liberty models of 27 kB (port slacks within 0.078 / 0.046 / 0.032 ns of the layout at slow / typ / fast), three SDC byte-identical to release 1.1's | 16 of 16 pass: GDS 169.7 MB, LEF 0.62 MB, netlists 14.8 / 25.5 MB, SPEF 90.4 MB a corner, six Liberty models of 27 kB (port slacks within 0.078 / 0.046 / 0.032 ns of the layout at slow / typ / fast), three SDC; netlists, models and SDC byte-identical to release 1.0's |
+| Hand-off views built and read back (make handoff; run r41 for release 1.4) | 16 views | 16 of 16 pass: GDS 165.9 MB, LEF 0.60 MB, netlists 13.7 / 24.6 MB, SPEF 86.7 MB a corner, six Liberty models of 27 kB (port slacks within 0.082 / 0.048 / 0.034 ns of the layout at slow / typ / fast), three SDC byte-identical to release 1.2's; readback figures equal release 1.3's (run r37) | 16 of 16 pass: GDS 166.3 MB, LEF 0.61 MB, netlists 13.7 / 24.7 MB, SPEF 86.6 MB a corner, six Liberty models of 27 kB (port slacks within 0.078 / 0.046 / 0.032 ns of the layout at slow / typ / fast), three SDC byte-identical to release 1.1's | 16 of 16 pass: GDS 169.7 MB, LEF 0.62 MB, netlists 14.8 / 25.5 MB, SPEF 90.4 MB a corner, six Liberty models of 27 kB (port slacks within 0.078 / 0.046 / 0.032 ns of the layout at slow / typ / fast), three SDC; netlists, models and SDC byte-identical to release 1.0's |
 
 The power by group of release 1.1 (run r25, from run r23's sign-off power
 files) and the sign-off power checks of releases 1.2 (run r30) and 1.3
-(run r36; the release run r38 gave the same figures) are given in the
+(run r36; the release run r38 and release 1.4's runs r40 and r43 gave
+the same figures to the digits shown) are given in the
 next table, in mW at the typical corner on the bench workload in beam
 mode.
 
@@ -187,8 +203,8 @@ The estimate (`make power_estimate`) gives 92.2 mW on release 1.1's final
 database with sign-off's typical parasitics, equal to sign-off's figure;
 it is not a sign-off figure.
 
-Release 1.3's thin margins against release 1.2's (run r36 against run
-r30): beam setup at slow +0.169 ns (+0.194), standalone setup at slow
+Release 1.3's and 1.4's thin margins against release 1.2's (runs r36
+and r40 against run r30): beam setup at slow +0.169 ns (+0.194), standalone setup at slow
 +0.302 ns (+0.735), from rx_data[22] into the link's input register, the
 least hold at fast +0.027 ns in shift mode (+0.017) and +0.050 ns in beam
 and standalone (+0.053), the least SRAM input slew margin +0.080 ns
@@ -206,20 +222,26 @@ clock trees within the skew and insertion targets, timing repair in every
 mode and corner, routing with repair at global route and an ECO in the
 routing session, the GDS with seal ring and fill, sign-off and releases
 1.0 (runs r17 and r18), 1.1 with ECO 1 (runs r23 and r24), 1.2 with the
-low-power clock tree (runs r30 and r31) and 1.3 with the lost-word count
-mended and ECO 2 (runs r32 and r36), the stricter antenna deck on release
-1.3's GDS, the final checks on the final layout's floorplan and scan
-targets, and the hand-off views of release 1.3's database (`make
-handoff_1_3`, 16 views read back, run r37). The landing checks (`make
-test`) passed on clean clones of 928045a (15 of 15 steps, 1,723 s) and
-5fca123 (15 of 15, 2,121 s); the commits after 5fca123 change only the
-README, the documents and the run records.
+low-power clock tree (runs r30 and r31), 1.3 with the lost-word count
+mended and ECO 2 (runs r32 and r36) and 1.4 with the mended pad ring
+(runs r39, r40 and r43), the pad ring DRC with the kit's decks (in CI on
+the floorplan and on release 1.4's GDS, run r42), the stricter antenna
+deck on release 1.4's GDS, the final checks on the final layout's
+floorplan and scan targets, and the hand-off views of release 1.4's
+database (`make handoff_1_3`, 16 views read back, run r41). The landing
+checks (`make test`) passed on clean clones of 854e32e (17 of 17 steps,
+1,331 s) and a1de6b5 (17 of 17, 1,391 s); the commits after a1de6b5
+change only the README, the documents and the run records.
 
 Open:
 
-* The pad ring fault above: release 1.3's signed-off GDS breaks Cnt.b at
-  five IOVdd/IOVss junctions. The pin order is mended, and the layout
-  built with it is not yet signed off.
+* make signoff at 854e32e (run r40) ended with an error for its pad ring
+  DRC, which ran that commit's first version of the check and was
+  stopped; the sign-off, final checks and stricter deck of the same run
+  passed, and the mended check passed on the same GDS in a run of its
+  own (run r42). make signoff has not yet been run whole at a1de6b5.
+* Release 1.3's GDS (runs r32 to r38) breaks Cnt.b at five IOVdd/IOVss
+  junctions and is replaced by release 1.4.
 * Every bond pad lies 8.14 um from the Activ of the I/O cells beside it,
   against the kit's recommended Pad.d1R of 11.2 um (the same distance as
   from the kit's bond pad to its own I/O cell, placed alone). The pad
