@@ -1,9 +1,9 @@
 .. ======================================================================
-.. r16_pad_ring.rst    Runs r39 to r43: the pad ring mend, release 1.4
+.. r16_pad_ring.rst    Runs r39 to r44: the pad ring mend, release 1.4
 .. ======================================================================
 
 ==========================================================
-Runs r39 to r43: the pad ring mend and release 1.4
+Runs r39 to r44: the pad ring mend and release 1.4
 ==========================================================
 
 1 The fault
@@ -171,7 +171,7 @@ of wires at the cut (section 5); it was stopped at 18:19, to free the
 machine, once the same script had failed on the same cut in run r39's
 6_seal.gds. Run r42 ran the mended check on the same GDS.
 
-5 Runs r41 to r43
+5 Runs r41 to r44
 =================
 
 Run r41 was ``make handoff_1_3`` in the same clone at 854e32e, from
@@ -215,5 +215,13 @@ Its record item compared with runs/signoff.csv as run r36 had written it.
 The release bars leave out the kit's extra rules on a design of over
 10,000 cells; run r40 ran them.
 
+Run r44 was ``make signoff THREADS=8`` in the same clone of a1de6b5 on
+run r39's build folder, from 20:10 to 21:48. It rebuilt no stage and
+ended with exit 0: SIGNOFF PASS pearlite, 30 passed (kit DRC 3 of 3 with
+its extra rules in 5,520 s, LVS 22 of 22), with the figures of run r40
+(it wrote runs/signoff.csv with run r40's values); every final check
+passed; the stricter antenna deck found 282 gate polygons from 150 and
+none over 200; the pad ring DRC printed run r42's PASS line.
+
 The landing checks (bash .ci/run on clean clones) passed 17 of 17 steps
-at 854e32e (1,331 s) and at a1de6b5 (1,391 s).
+at 854e32e (1,331 s), a1de6b5 (1,391 s) and cb221d5 (1,550 s).

@@ -57,6 +57,7 @@ r40   854e32e  whole sign-off    0.169    0.000     0.148    --        0      2,
 r41   854e32e  hand-off          --       --        --       --        --     --          r16_pad_ring.rst
 r42   a1de6b5  pad ring DRC      --       --        --       --        --     --          r16_pad_ring.rst
 r43   a1de6b5  release run       0.169    0.000     0.148    --        0      2,327,729   r16_pad_ring.rst
+r44   a1de6b5  whole sign-off    0.169    0.000     0.148    --        0      2,327,729   r16_pad_ring.rst
 ====  =======  ================  =======  ========  =======  ========  =====  ==========  =========================
 
 From r10 on, slacks are sign-off's, with extracted parasitics; its DRC
@@ -103,9 +104,10 @@ empty build folder; its route stage gave run r32's figures. Run r40 is
 run r39's build folder, which applied ECO 2 and signed off release 1.4; run r41 is
 ``make handoff_1_3`` on the ECO's database; run r42 is ``make
 pad_ring_drc_1_3`` from a fresh clone of a1de6b5 on the same folder;
-run r43 is the sign-off with the release bars on the same database. Run r32's area is the
+run r43 is the sign-off with the release bars on the same database. Run r44 is ``make signoff`` from a fresh clone of a1de6b5 on the
+same folder, which rebuilt no stage. Run r32's area is the
 route stage's design area after its ECO, which ECO 2 leaves unchanged. For runs r21
-to r24, r35 to r38, r40 and r43 the overflow column is empty because ECOs 1 and 2
+to r24, r35 to r38 and r40 to r44 the overflow column is empty because ECOs 1 and 2
 run no router, and the DRC column is the sign-off's router_violations
 figure. Runs r14 and r16
 are timed in the route stage's own session for each mode and corner, which

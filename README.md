@@ -45,7 +45,10 @@ wires at the strips' edges) and was stopped.
 `make pad_ring_drc_1_3` at a1de6b5 on the ECO's GDS (run r42) found no
 marker of a design rule in the pad ring strips (4 markers of the
 recommended Pad.d1R listed as misses, 1,760 markers the kit cells' own).
-`make handoff_1_3` built and read back the 16 hand-off views (run r41),
+`make signoff` from a fresh clone of a1de6b5 on the same folder (run
+r44) passed whole (exit 0): SIGNOFF PASS `pearlite` with 30 passed and
+the same figures, the final checks, the stricter antenna deck and the pad
+ring DRC. `make handoff_1_3` built and read back the 16 hand-off views (run r41),
 and `signoff run signoff/pearlite.toml --release` at a1de6b5 (run r43)
 ended **SIGNOFF PASS** with the release bars (31 passed, record 19 of 19).
 The landing checks passed 17 of 17 steps on clean clones of 854e32e
@@ -235,11 +238,6 @@ change only the README, the documents and the run records.
 
 Open:
 
-* make signoff at 854e32e (run r40) ended with an error for its pad ring
-  DRC, which ran that commit's first version of the check and was
-  stopped; the sign-off, final checks and stricter deck of the same run
-  passed, and the mended check passed on the same GDS in a run of its
-  own (run r42). make signoff has not yet been run whole at a1de6b5.
 * Release 1.3's GDS (runs r32 to r38) breaks Cnt.b at five IOVdd/IOVss
   junctions and is replaced by release 1.4.
 * Every bond pad lies 8.14 um from the Activ of the I/O cells beside it,
