@@ -261,7 +261,9 @@ check_antenna_gate_pins_cases:
 PAD_RING_DB      ?= $(BUILD)/2_1_floorplan.odb
 PAD_RING_GDS     ?=
 PAD_RING_DIR     ?= $(BUILD)/reports/pad_ring_drc$(if $(PAD_RING_GDS),_gds)
-PAD_RING_THREADS ?= 2
+# One thread a deck: KLayout's multi-threaded DRC has crashed at random
+# elsewhere, and four decks run side by side anyway.
+PAD_RING_THREADS ?= 1
 
 .PHONY: check_pad_ring check_pad_ring_cases
 
@@ -285,7 +287,22 @@ check_pad_ring_cases: $(BUILD)/2_1_floorplan.odb
 		then cat $(CASES)/pad_ring_swapped.log; exit 1; fi
 	grep -E "^FAIL  'Cnt.b' at .*: (u_pad_iovdd_0 u_pad_iovss_0|inside sg13g2_IOPadIOVdd.*)$$" \
 		$(CASES)/pad_ring_swapped.log | head -n 3
-	grep "^FAIL  pad_ring_drc: [0-9]* markers from the ring ('Cnt.b' [0-9]*);" $(CASES)/pad_ring_swapped.log
+	grep "^FAIL  pad_ring_drc: [0-9]* markers from the ring ('Cnt.b' [0-9]*);" $(CASES)/pad_ring_swapped.log || \
+		{ echo "FAIL  check_pad_ring_cases: the swapped ring did not fail on Cnt.b alone. Its log, without Cnt.b lines:"; \
+		  grep -v "^FAIL  'Cnt.b' at" $(CASES)/pad_ring_swapped.log | tail -n 30; exit 1; }
+
+# The same check with its main deck on the reference crashed once, which
+# it must run again, and twice, which must fail it
+# (tests/cases/pad_ring_crash.sh; by hand, not in CI).
+.PHONY: check_pad_ring_crash
+check_pad_ring_crash: $(BUILD)/2_1_floorplan.odb
+	mkdir -p $(CASES)/pad_ring_crash
+	$(PYTHON_ODB) scripts/pad_ring_cells.py $< $(CASES)/pad_ring_crash/cells_floorplan.txt
+	awk '$$1 == "u_pad_iovdd_0" {$$2 = "sg13g2_IOPadIOVss"} $$1 == "u_pad_iovss_0" {$$2 = "sg13g2_IOPadIOVdd"} {print}' \
+		$(CASES)/pad_ring_crash/cells_floorplan.txt > $(CASES)/pad_ring_crash/cells.txt
+	tests/cases/pad_ring_crash.sh $(CASES)/pad_ring_crash/cells.txt $(CASES)/pad_ring_crash/once 1 & once=$$!; \
+	tests/cases/pad_ring_crash.sh $(CASES)/pad_ring_crash/cells.txt $(CASES)/pad_ring_crash/twice 2; twice=$$?; \
+	wait $$once && test $$twice -eq 0
 
 # ----------------------------------------------------------------------
 # Checks on known bad inputs

@@ -27,7 +27,9 @@
 # A rule that the kit's deck describes as recommended is not a design
 # rule: its markers from the ring are printed as misses (MISS) and do not
 # fail the check. A deck that ends with an error or writes no report
-# fails the check.
+# fails the check. A deck that a signal ends (KLayout's multi-threaded
+# DRC has crashed at random elsewhere) is run once more from the start,
+# and the output says so; a second such end fails the check.
 
 import argparse
 import collections
@@ -216,6 +218,17 @@ def run_deck(deck, table, gds, top, report, log, threads, kit_drc):
     return subprocess.Popen(command, stdout=open(log + ".out", "w"), stderr=subprocess.STDOUT)
 
 
+def crashed(code, log):
+    """A deck that a signal ended: a negative code, or KLayout's own
+    report of a signal, which it prints before it exits."""
+    if code < 0:
+        return True
+    if code == 0:
+        return False
+    with open(log + ".out", errors="replace") as output:
+        return any(line.startswith("ERROR: Signal number") for line in output)
+
+
 def markers(report, top, recommended):
     """(rule, cell, box) of each marker: cell is None for a marker in the
     top cell, whose box is then in the chip's frame, or the name of the
@@ -306,14 +319,22 @@ def main():
         for which, gds, top in (("ring", target, target_top), ("reference", ref_gds, ref_top)):
             report = os.path.join(args.out, f"{which}_{deck}.lyrdb")
             log = os.path.join(args.out, f"{which}_{deck}.log")
-            runs[(which, deck)] = (run_deck(path, table, gds, top, report, log, args.threads, args.kit_drc),
-                                   report)
+            start = (path, table, gds, top, report, log, args.threads, args.kit_drc)
+            runs[(which, deck)] = (run_deck(*start), report, log, start)
     failed = False
-    for (which, deck), (process, report) in sorted(runs.items()):
+    for (which, deck), (process, report, log, start) in sorted(runs.items(), key=lambda run: run[0]):
         code = process.wait()
+        if crashed(code, log):
+            print(f"RERUN pad_ring_drc: the {deck} deck on the {which} crashed (code {code}); "
+                  "it runs once more from the start")
+            os.replace(log + ".out", log + ".first.out")
+            code = run_deck(*start).wait()
         if code != 0 or not os.path.isfile(report):
             print(f"FAIL  pad_ring_drc: the {deck} deck on the {which} ended with code {code}"
-                  f"{'' if os.path.isfile(report) else ' and no report'}")
+                  f"{'' if os.path.isfile(report) else ' and no report'}; the end of its output:")
+            with open(log + ".out", errors="replace") as output:
+                for line in output.readlines()[-12:]:
+                    print("      " + line.rstrip())
             failed = True
     if failed:
         sys.exit(1)
