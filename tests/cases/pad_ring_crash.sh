@@ -47,5 +47,6 @@ case $kills in
     2) grep -q "$rerun" "$log" && [ "$status" -eq 1 ] &&
        grep -q "^FAIL  pad_ring_drc: the main deck on the reference ended with code 11" "$log" ;;
     *) false ;;
-esac || { echo "FAIL  pad_ring_crash: $kills crashes did not end the check as they should"; exit 1; }
-echo "PASS  pad_ring_crash: $kills crashes"
+esac || { echo "FAIL  pad_ring_crash: the check did not end as it should after $kills crash(es) of the deck"; exit 1; }
+[ "$kills" -eq 1 ] && times="one crash" || times="$kills crashes"
+echo "PASS  pad_ring_crash: the check ended as it should after $times of the deck"
