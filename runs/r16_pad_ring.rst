@@ -1,9 +1,9 @@
 .. ======================================================================
-.. r16_pad_ring.rst    Runs r39 to r44: the pad ring mend, release 1.4
+.. r16_pad_ring.rst    Runs r39 to r47: the pad ring mend, release 1.4
 .. ======================================================================
 
 ==========================================================
-Runs r39 to r44: the pad ring mend and release 1.4
+Runs r39 to r47: the pad ring mend and release 1.4
 ==========================================================
 
 1 The fault
@@ -50,14 +50,17 @@ rebuilt the layout from placement.
 
 Commit 854e32e adds make check_pad_ring (scripts/pad_ring_cells.py and
 scripts/check_pad_ring_drc.py). It runs the kit's ihp-sg13g2.drc (table
-main) and sg13g2_maximal.drc in deep mode, two threads each, on the pad
+main) and sg13g2_maximal.drc in deep mode, one thread each (two before
+commit e31d3d1; section 6), on the pad
 ring alone, and on a reference layout of one copy of each kind of ring
 cell (a pad with its bond pad, a corner or a filler, in each orientation
 used) by the same decks. A marker that the reference also has, at the
 same place in the cell's frame, is the kit cell's own and is counted. A
 marker of a rule that the kit's deck describes as recommended is listed
 as a miss. Any other marker fails, and so does a deck that ends with an
-error or leaves no report. On the floorplan database the ring is
+error or leaves no report. Since commit e31d3d1 a deck that crashes runs
+once more from the start, with a RERUN line in the output, and a second
+crash fails the check (section 6). On the floorplan database the ring is
 assembled from the kit's layouts (in CI, about 6 minutes); with a GDS the
 check takes every instance and shape of the top cell that overlaps the
 strips between the die edge and the pad row's inner edge (make
@@ -225,3 +228,47 @@ none over 200; the pad ring DRC printed run r42's PASS line.
 
 The landing checks (bash .ci/run on clean clones) passed 17 of 17 steps
 at 854e32e (1,331 s), a1de6b5 (1,391 s) and cb221d5 (1,550 s).
+
+6 Runs r45 to r47: a crashed deck
+=================================
+
+The landing check of commit efb1279 (bash .ci/run on a clean clone, 845
+s) failed check_pad_ring_cases after 268 s and passed its 16 other steps,
+check_pad_ring among them. The step's log held neither the Cnt.b lines
+nor the summary line of the swapped ring, and the check printed nothing
+else that the landing check showed, so its cause is not known. The run's
+length is that of a whole check, which fits a deck that ended as it
+closed. Here, six runs of the check on the swapped ring (two threads a
+deck, two side by side) and a landing check on a clean clone of efb1279
+(983 s) all ended as they should. KLayout's multi-threaded DRC has
+crashed at random in other projects; on SIGSEGV its handler prints a
+backtrace and exits with code 11, which the check then reported as a
+failed deck.
+
+Commit e31d3d1 runs each deck on one thread (PAD_RING_THREADS = 1; on the
+swapped ring 358 s, against 277 to 478 s with two), runs a deck that
+crashes (a signal, or KLayout's own "Signal number" report) once more from
+the start with a RERUN line, and fails the check on a second crash. A
+deck that fails prints the end of its output, and check_pad_ring_cases
+prints its log without the Cnt.b lines when the expected failure line is
+missing.
+
+Run r45 was ``make check_pad_ring_crash`` (tests/cases/pad_ring_crash.sh)
+at e31d3d1 on a clean clone's floorplan, from 23:32 to 23:38. It ends the
+reference's main deck by SIGSEGV 40 s into its run:
+
+::
+
+    once:  RERUN pad_ring_drc: the main deck on the reference crashed (code 11); it runs once more from the start
+           FAIL  pad_ring_drc: 41 markers from the ring ('Cnt.b' 41); 4 markers of recommended rules
+                 from the ring listed as misses; 1760 the kit cells' own
+    twice: RERUN pad_ring_drc: the main deck on the reference crashed (code 11); it runs once more from the start
+           FAIL  pad_ring_drc: the main deck on the reference ended with code 11 and no report; the end of its output:
+
+Run r46 was ``make pad_ring_drc_1_3`` at e31d3d1 on run r39's build folder,
+from 23:30 to 23:43 (785 s; it rebuilt nothing), and printed run r42's
+PASS line: no marker of a design rule from the ring, the 4 Pad.d1R misses
+and 1,760 markers the kit cells' own.
+
+The landing check on a clean clone of 444c220 passed 17 of 17 steps in
+1,124 s (pad_ring 348 s, pad_ring_cases 348 s, no RERUN line).

@@ -58,6 +58,8 @@ r41   854e32e  hand-off          --       --        --       --        --     --
 r42   a1de6b5  pad ring DRC      --       --        --       --        --     --          r16_pad_ring.rst
 r43   a1de6b5  release run       0.169    0.000     0.148    --        0      2,327,729   r16_pad_ring.rst
 r44   a1de6b5  whole sign-off    0.169    0.000     0.148    --        0      2,327,729   r16_pad_ring.rst
+r45   e31d3d1  crash case        --       --        --       --        --     --          r16_pad_ring.rst
+r46   e31d3d1  pad ring DRC      --       --        --       --        --     --          r16_pad_ring.rst
 ====  =======  ================  =======  ========  =======  ========  =====  ==========  =========================
 
 From r10 on, slacks are sign-off's, with extracted parasitics; its DRC
@@ -105,7 +107,10 @@ run r39's build folder, which applied ECO 2 and signed off release 1.4; run r41 
 ``make handoff_1_3`` on the ECO's database; run r42 is ``make
 pad_ring_drc_1_3`` from a fresh clone of a1de6b5 on the same folder;
 run r43 is the sign-off with the release bars on the same database. Run r44 is ``make signoff`` from a fresh clone of a1de6b5 on the
-same folder, which rebuilt no stage. Run r32's area is the
+same folder, which rebuilt no stage. Run r45 is ``make
+check_pad_ring_crash`` (the pad ring DRC with a deck crashed once and
+twice) and run r46 ``make pad_ring_drc_1_3`` at e31d3d1 on run r39's
+folder. Run r32's area is the
 route stage's design area after its ECO, which ECO 2 leaves unchanged. For runs r21
 to r24, r35 to r38 and r40 to r44 the overflow column is empty because ECOs 1 and 2
 run no router, and the DRC column is the sign-off's router_violations

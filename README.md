@@ -27,7 +27,9 @@ filler above iovdd_1. No signal or core supply pad moves.
 `make check_pad_ring` (commits 854e32e and a1de6b5) runs the kit's main
 deck and its extra rules on the pad ring: on release 1.3's order it fails
 with 246 Cnt.b markers, and on the new one it finds no marker of a design
-rule; CI runs it on the floorplan with a case that must fail.
+rule; CI runs it on the floorplan with a case that must fail. Since
+commit e31d3d1 each deck runs on one thread, and a deck that crashes runs
+once more (a second crash fails the check; run r45 shows both).
 `make gds_1_3` from a clean checkout of b717e61 into an empty build
 folder (run r39, eight threads, 1 hour 32 minutes) built the layout from
 the RTL; its route stage gave run r32's diodes, timing and ECO figures,
@@ -51,9 +53,10 @@ the same figures, the final checks, the stricter antenna deck and the pad
 ring DRC. `make handoff_1_3` built and read back the 16 hand-off views (run r41),
 and `signoff run signoff/pearlite.toml --release` at a1de6b5 (run r43)
 ended **SIGNOFF PASS** with the release bars (31 passed, record 19 of 19).
+`make pad_ring_drc_1_3` at e31d3d1 (run r46) printed run r42's PASS line.
 The landing checks passed 17 of 17 steps on clean clones of 854e32e
-(1,331 s) and a1de6b5 (1,391 s). Record: [runs/r16_pad_ring.rst](runs/r16_pad_ring.rst). Later commits
-change only the documents and run records.
+(1,331 s), a1de6b5 (1,391 s) and 444c220 (1,124 s). Record:
+[runs/r16_pad_ring.rst](runs/r16_pad_ring.rst).
 
 **Release 1.3** (lost-word count) has the pad ring fault described
 above and is replaced by release 1.4, which keeps its RTL, netlist and
@@ -233,8 +236,7 @@ deck on release 1.4's GDS, the final checks on the final layout's
 floorplan and scan targets, and the hand-off views of release 1.4's
 database (`make handoff_1_3`, 16 views read back, run r41). The landing
 checks (`make test`) passed on clean clones of 854e32e (17 of 17 steps,
-1,331 s) and a1de6b5 (17 of 17, 1,391 s); the commits after a1de6b5
-change only the README, the documents and the run records.
+1,331 s), a1de6b5 (17 of 17, 1,391 s) and 444c220 (17 of 17, 1,124 s).
 
 Open:
 
@@ -248,6 +250,13 @@ Open:
   zone fills every slot leaves no room to meet it. The kit cells' own
   markers (recommended Pad.fR and Pad.kR, and Metal1 pin shapes off the
   grid inside the I/O cells) are counted by the check and left to the kit.
+* One landing check, on a clean clone of efb1279, failed the pad ring
+  case (`make check_pad_ring_cases`) with no reason in its log; its cause
+  is not known. It did not recur here in six runs of the check and a
+  whole landing check. A deck that crashed as it closed fits the run's
+  length, so since e31d3d1 the decks run on one thread, a crashed deck
+  runs once more, and a failed run prints its reason
+  ([runs/r16_pad_ring.rst](runs/r16_pad_ring.rst), section 6).
 * The RTL candidates for a later release: 102 register banks on
   free-running clocks that change in under 2% of cycles, about 8.3 mW by
   estimate, are listed in the power breakdown of release 1.1
@@ -310,6 +319,7 @@ Verilator, Icarus Verilog, KLayout and the IHP SG13G2 kit (`$PDK_ROOT`).
 | `make check_antenna_strict` | the GDS (`STRICT_GDS`, from `STRICT_DB`) under a stricter copy of the kit's antenna deck made at run time from the kit's file, marking from 150 and failing over 200, with the SRAM pin named behind each marked SRAM gate (about 40 minutes on one thread) |
 | `make check_pad_ring` | the kit's main DRC deck and its extra rules (`sg13g2_maximal.drc`) on the pad ring (`scripts/check_pad_ring_drc.py`): the ring of `PAD_RING_DB` (the floorplan database by default) assembled from the kit's cell layouts, or with `PAD_RING_GDS` the strips of that GDS between the die edge and the pad row's inner edge (`make pad_ring_drc_1_3` on the ECO's GDS, run by `make signoff`). A marker that the same kit cell, with its bond pad, also carries when checked alone is listed as the cell's own; a marker of a rule that the kit's deck calls recommended is listed as a miss; any other fails |
 | `make check_pad_ring_cases` | the pad ring check on the ring with iovdd_0 and iovss_0 in each other's place, which must fail on Cnt.b |
+| `make check_pad_ring_crash` | the pad ring check on that ring with its main deck on the reference ended by SIGSEGV once, which must run it again and end on Cnt.b, and twice, which must fail it (`tests/cases/pad_ring_crash.sh`; by hand, not in CI: six minutes, eight cores) |
 | `make check_floorplan_final_cases`, `make check_antenna_gate_pins_cases` | the final floorplan check with one kept-out register left off the list, and the pin naming with a pin box taken out: each must fail |
 | `make handoff` | hand-off views of release 1.3's database after ECO 2 (`make handoff_1_3`; GDS, LEF, Liberty and SPEF per corner, netlists, SDC per mode), each read back in the tool that uses it |
 | `signoff run signoff/pearlite.toml` | the full sign-off of release 1.3, the project's sign-off tool |
