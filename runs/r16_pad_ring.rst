@@ -272,3 +272,12 @@ and 1,760 markers the kit cells' own.
 
 The landing check on a clean clone of 444c220 passed 17 of 17 steps in
 1,124 s (pad_ring 348 s, pad_ring_cases 348 s, no RERUN line).
+
+Run r47 was ``make signoff THREADS=8`` at 444c220 on run r39's build
+folder, from 23:52 to 01:25. It rebuilt no stage and ended with exit 0:
+SIGNOFF PASS pearlite, 30 passed (kit DRC 3 of 3 with its extra rules in
+5,175 s, LVS 22 of 22 in 2,531 s), with run r40's figures (power_mw 78.5,
+setup +0.1689 ns, least hold +0.027275 ns; runs/signoff.csv unchanged);
+every final check passed; the stricter antenna deck found 282 gate
+polygons from 150 and none over 200; the pad ring DRC, one thread a
+deck, printed run r42's PASS line with no RERUN line.

@@ -60,6 +60,7 @@ r43   a1de6b5  release run       0.169    0.000     0.148    --        0      2,
 r44   a1de6b5  whole sign-off    0.169    0.000     0.148    --        0      2,327,729   r16_pad_ring.rst
 r45   e31d3d1  crash case        --       --        --       --        --     --          r16_pad_ring.rst
 r46   e31d3d1  pad ring DRC      --       --        --       --        --     --          r16_pad_ring.rst
+r47   444c220  whole sign-off    0.169    0.000     0.148    --        0      2,327,729   r16_pad_ring.rst
 ====  =======  ================  =======  ========  =======  ========  =====  ==========  =========================
 
 From r10 on, slacks are sign-off's, with extracted parasitics; its DRC
@@ -110,9 +111,10 @@ run r43 is the sign-off with the release bars on the same database. Run r44 is `
 same folder, which rebuilt no stage. Run r45 is ``make
 check_pad_ring_crash`` (the pad ring DRC with a deck crashed once and
 twice) and run r46 ``make pad_ring_drc_1_3`` at e31d3d1 on run r39's
-folder. Run r32's area is the
+folder; run r47 is ``make signoff`` at 444c220 on the same folder, which
+rebuilt no stage. Run r32's area is the
 route stage's design area after its ECO, which ECO 2 leaves unchanged. For runs r21
-to r24, r35 to r38 and r40 to r44 the overflow column is empty because ECOs 1 and 2
+to r24, r35 to r38 and r40 to r47 the overflow column is empty because ECOs 1 and 2
 run no router, and the DRC column is the sign-off's router_violations
 figure. Runs r14 and r16
 are timed in the route stage's own session for each mode and corner, which

@@ -53,7 +53,10 @@ the same figures, the final checks, the stricter antenna deck and the pad
 ring DRC. `make handoff_1_3` built and read back the 16 hand-off views (run r41),
 and `signoff run signoff/pearlite.toml --release` at a1de6b5 (run r43)
 ended **SIGNOFF PASS** with the release bars (31 passed, record 19 of 19).
-`make pad_ring_drc_1_3` at e31d3d1 (run r46) printed run r42's PASS line.
+`make pad_ring_drc_1_3` at e31d3d1 (run r46) printed run r42's PASS line,
+and `make signoff` at 444c220 on the same folder (run r47) passed whole
+again: SIGNOFF PASS `pearlite`, 30 passed, with run r40's figures, the
+final checks, the stricter antenna deck and the pad ring DRC.
 The landing checks passed 17 of 17 steps on clean clones of 854e32e
 (1,331 s), a1de6b5 (1,391 s) and 444c220 (1,124 s). Record:
 [runs/r16_pad_ring.rst](runs/r16_pad_ring.rst).
